@@ -1,0 +1,25 @@
+# Metope-XBAR build
+
+ROOT    := $(abspath .)
+BUILD   := build
+SHELL   := /bin/bash
+
+RTL_FILES := rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: all test model lint signoff clean
+all: tile core
+
+# CONTENT STAMPS
+# $(call content_stamp,NAME,FILES) names build/stamps/NAME.sha, which is rewritten
+# only when the checksum of FILES changes, so a stage reruns when its inputs'
+# content changes and not when only their dates do.
+define content_stamp
+$(shell mkdir -p $(BUILD)/stamps; \
+  new=$$(cat $(2) /dev/null | sha256sum | cut -d' ' -f1); \
+  old=$$(cat $(BUILD)/stamps/$(1).sha 2>/dev/null); \
+  [ "$$new" = "$$old" ] || echo $$new > $(BUILD)/stamps/$(1).sha)$(BUILD)/stamps/$(1).sha
+endef
+
+include tools/tools.mk
+-include flow/tile/tile.mk
+-include flow/core/core.mk
