@@ -1,0 +1,27 @@
+// Clock selection for test mode, built from fixed cells.
+module xbar_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  // The select is static, so an AND-OR needs no glitch protection.
+  // Both cells are instantiated to keep synthesis from moving the clock
+  // onto a select pin.
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_select_ao (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule
