@@ -1,4 +1,4 @@
-// Sizes shared by the switch core and its tiles.
+// Sizes common to the switch core and its tiles.
 package xbar_pkg;
 
   localparam int NUM_PORTS   = 16;

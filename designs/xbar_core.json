@@ -1,0 +1,42 @@
+{
+  "top": "xbar_core",
+  "files": [
+    "rtl/xbar_pkg.sv",
+    "rtl/xbar_clock_gate.sv",
+    "rtl/xbar_clock_mux.sv",
+    "rtl/xbar_clock_buf.sv",
+    "rtl/xbar_sync.sv",
+    "rtl/xbar_reset_sync.sv",
+    "rtl/xbar_tile.sv",
+    "rtl/xbar_shift_clk_gen.sv",
+    "rtl/xbar_apb_regs.sv",
+    "rtl/xbar_req_tracker.sv",
+    "rtl/xbar_allocator.sv",
+    "rtl/xbar_credit.sv",
+    "rtl/xbar_flit_ctrl.sv",
+    "rtl/xbar_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "test_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "xbar_core_tb",
+    "files": ["model/xbar_ref_model.sv", "tb/xbar_core_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/xbar_ref_model.sv",
+  "macros": ["xbar_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/core/config.mk", "sdc": ["constraints/xbar_core_func.sdc"]},
+  "goal": {"figure": "bench_port_flits_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

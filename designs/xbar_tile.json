@@ -1,0 +1,43 @@
+{
+  "top": "xbar_tile",
+  "files": [
+    "rtl/xbar_pkg.sv",
+    "rtl/xbar_clock_gate.sv",
+    "rtl/xbar_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": null,
+  "bench": {
+    "top": "xbar_core_tb",
+    "files": [
+      "rtl/xbar_clock_mux.sv",
+      "rtl/xbar_clock_buf.sv",
+      "rtl/xbar_sync.sv",
+      "rtl/xbar_reset_sync.sv",
+      "rtl/xbar_shift_clk_gen.sv",
+      "rtl/xbar_apb_regs.sv",
+      "rtl/xbar_req_tracker.sv",
+      "rtl/xbar_allocator.sv",
+      "rtl/xbar_credit.sv",
+      "rtl/xbar_flit_ctrl.sv",
+      "rtl/xbar_core.sv",
+      "model/xbar_ref_model.sv",
+      "tb/xbar_core_tb.sv"
+    ],
+    "instance": "dut.u_tile0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/xbar_ref_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/xbar_tile_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

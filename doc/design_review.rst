@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below came with a
+failing case worked by hand. The plan was changed as stated, and no target
+was eased. A second round of cases, found later by reading the plan and the
+requirements, is listed in its own table. The last column names the test or
+run that covers each finding.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With ``SKID_DEPTH`` 1, output 5 over-grants class 3 after its last
+       credit. A rule that stopped the whole output while the skid was full
+       left a control-class head waiting for a class-3 credit with no bound.
+     - blocker
+     - While the skid is full, only classes that cannot be over-granted are
+       allowed, so classes with credit pass the waiting flit.
+     - Murphi DR-1 property; bench run ``credit_starve``.
+   * - DR-2
+     - Input 4 has VC0 and VC2 for output 6, class 1. After VC0 is granted,
+       the stale head of VC0 kept the request alive and VC0 could be chosen
+       again, sending its next flit to the wrong output.
+     - major
+     - The VC is chosen among unmasked VCs, and the allocator masks the
+       match of the previous cycle.
+     - Bench run ``vc_pair``; cycle model comparison.
+   * - DR-3
+     - A 12 um centre channel (about 1,030 um2) could not hold the tracker,
+       counters and allocator (at least 935 um2 before repair cells).
+     - blocker
+     - Tracker, counters and flit control sit in the north and south
+       channels beside their pins. The centre channel holds only allocator
+       logic.
+     - Channel utilisation in the floorplan check of the placed top.
+   * - DR-4
+     - The original allocation order took 28 to 31 gate levels plus wire,
+       970 to 1,060 ps at SS against about 800 ps available.
+     - blocker
+     - Heads are decoded into registered request bits at the boundary, the
+       four class arbiters run in parallel, the class is picked last, and
+       the VC choice is computed beside the arbitration.
+     - Placed timing of the top at SS, worst path of the allocation loop
+       recorded in runs/.
+   * - DR-5
+     - A single ``scan_en`` pin timed against phase 0 reached phase-1 flops
+       after their edge.
+     - major
+     - ``scan_en`` is registered on phase 0 and retimed once for each
+       later phase by a non-scan flop, forced low outside test mode.
+     - Capture-mode timing at both levels and flat; shift simulation.
+   * - DR-6
+     - The shift-clock generator left reset through a synchroniser fed by
+       an untimed ``rst_n``, so the tester could not know which
+       ``test_clk`` edge gave the first phase-0 edge.
+     - major
+     - ``rst_n`` is timed against ``test_clk`` in test mode, the
+       specification states the first phase-0 edge, and ``rst_n`` stays high
+       through shift and capture.
+     - Shift simulation from ``rst_n`` release; shift and capture SDCs
+       under sign-off.
+   * - DR-7
+     - ``CREDIT_INIT`` written during core reset never took effect, because
+       the ``clk`` half of the crossing was held in ``rst_n``.
+     - major
+     - The ``clk`` half of the crossing and the configuration copy are
+       reset by ``presetn`` synchronised into ``clk``. Counts are held at
+       ``CREDIT_INIT`` during ``rst_n``.
+     - Bench run ``reset_config``.
+   * - DR-8
+     - ``rst_n`` alone in mid-traffic dropped flits and credits, leaving the
+       counters above the real buffer space.
+     - major
+     - ``rst_n`` also resets the port rows' flit side, so both sides start
+       empty with counts equal to the buffer space.
+     - Bench run ``reset_core``.
+   * - DR-9
+     - Point feeds at each bump gave about 3.7% of drop at the top, above its
+       share.
+     - major
+     - Feed points along the M9 straps under each pad, a wide M8/M9 mesh,
+       and shares of 0.6% in the tile and 2.4% at the top at 1.25 times full
+       load, checked at full load as 0.48% and 1.92%.
+     - Sign-off ``ir`` at both levels; shift-window IR script.
+   * - DR-10
+     - A flit parked for credit waits far longer than four cycles, and with
+       a depth of two the release order contradicted itself.
+     - major
+     - Credited skid entries leave oldest first and before crossbar flits.
+       A credited flit crosses the tile in at most 2 + ``SKID_DEPTH``
+       cycles, counted from the later of its arrival and its credit. The
+       release bound is stated as a number.
+     - Murphi models at depths 1 and 2; bench assertions on tile latency and
+       release bound.
+   * - DR-11
+     - The power workload offered 0.625 flits per cycle, above the
+       allocator's saturation, so queues grew without bound.
+     - minor
+     - The workload measures throughput with inputs backlogged, then offers
+       full load (0.5 flits per cycle) with bounded queues for the power
+       window. Line rate needs two VCs of a port.
+     - Bench run ``workload``.
+   * - Not changed
+     - Setting the skid depth by behaviour rather than by cell count.
+     - 
+     - Both depths are correct designs and the requirements make the depth
+       the sizing parameter, so it is set from the first cell count.
+     - Murphi models at both depths.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Inputs 0, 1 and 2 keep requesting output 5, class 1. Input 0 has VC0
+       and VC1 with such heads and VC0 is refilled. The lowest-numbered VC
+       rule picks VC0 at every grant, so VC1 and the flits behind it starve.
+     - major
+     - The VC is chosen by a round robin per input whose pointer moves past
+       the granted VC.
+     - Bench run ``vc_pair``.
+   * - R2-2
+     - ``SKID_DEPTH`` 1, a class-1 flit parked at output 3 with no class-1
+       credit coming, and the control class at a count of 1. Its low bit
+       barred it, so control waited without bound.
+     - major
+     - While the skid is full, a class with stop clear is also allowed when
+       the output made no match of that class in the previous cycle,
+       because its count is then exact.
+     - Murphi models; bench run ``credit_starve``.
+   * - R2-3
+     - Posted ``CREDIT_INIT`` writes completed before their handshake, so
+       software could release ``rst_n`` before the last value reached the
+       core.
+     - major
+     - Every access except ``ID`` completes only after the ``clk`` side has
+       taken the write or given the read data. That side is not held in
+       ``rst_n``.
+     - Bench run ``reset_config``.
+   * - R2-4
+     - With the whole allocator in the centre channel, each end of the
+       channel carries about 664 wires against 770 raw tracks.
+     - major
+     - To be settled on the placed top.
+     - Global route of the top.
