@@ -446,10 +446,12 @@ Resets
      - APB registers, both halves of the configuration crossing, and the
        core's copy of the configuration.
 
-* While ``rst_n`` is low the core grants nothing, ignores ``req_*``,
-  ``in_flit`` and ``credit_return``, and drives ``out_valid``, ``out_class``,
-  ``gnt_valid`` and ``gnt_vc`` low. Flits in flight are dropped, on both
-  sides of the core together.
+* From the first rising edge of ``clk`` after ``rst_n`` falls until the
+  core leaves reset, the core grants nothing, ignores ``req_*``, ``in_flit``
+  and ``credit_return``, and drives ``out_valid``, ``out_class``,
+  ``gnt_valid`` and ``gnt_vc`` low. The outputs are registers with a
+  synchronous reset, so they fall at that edge and not with ``rst_n``
+  itself. Flits in flight are dropped, on both sides of the core together.
 * The core leaves reset by the third rising edge of ``clk`` after ``rst_n``
   rises. A head shown from the first cycle after the release on is taken
   when the core leaves reset, because heads are levels.
