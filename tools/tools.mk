@@ -1,0 +1,27 @@
+# SYNTHESIS
+SYNTH         := gatesyn
+SYNTH_THREADS := 4
+
+# $(call synthesize,TOP,RTL FILES,SDC,OUTPUT FOLDER,BLACK BOXES)
+synthesize = $(SYNTH) tools/synth.tcl -top $(1) -rtl "$(2)" -sdc $(3) -out $(4) \
+  -blackbox "$(5)" -threads $(SYNTH_THREADS)
+
+# PLACE AND ROUTE
+PNR         := laypnr
+PNR_THREADS := 4
+
+# $(call pnr_script,SCRIPT) runs an OpenROAD Tcl script in the router.
+pnr_script = $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1)
+
+# The stock flow with the router in place of openroad. The flow reads the
+# netlist of our own synthesis (SYNTH_NETLIST_FILES) and never runs Yosys.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(PNR_THREADS) PNR_TOOL=$(PNR)
+
+# PICTURES
+# The router draws no picture, so layouts go to openroad as DEF.
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_splash -exit
+
+# SIMULATION AND EQUIVALENCE
+SIM   := poppy
+EQUIV := eqcheck
