@@ -13,7 +13,7 @@ package xbar_pkg;
   localparam int CLASS_BITS  = 2;               // class index
 
   // Skid entries per output and tile (1 or 2)
-  localparam int SKID_DEPTH  = 1;
+  localparam int SKID_DEPTH  = 2;
 
   // Credit counts are signed and never fall below -1
   localparam int CREDIT_INIT_BITS  = 6;
