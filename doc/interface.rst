@@ -516,14 +516,18 @@ and reads 0.
      - ``CREDIT_COUNT[o][c]``
      - RO
      - 
-     - Bits 6:0: the signed credit count, sampled on ``clk`` during the
-       read. While the core is in reset it reads ``CREDIT_INIT[c]``.
+     - Bits 6:0: the credit count in two's complement, sampled on ``clk``
+       during the read. Bits 31:7 read 0. While the core is in reset it
+       reads ``CREDIT_INIT[c]``.
    * - 0x300 + 4o
      - ``SKID_STATUS[o]``
      - RO
      - 
-     - Bits 1:0 occupied skid entries, bits 5:4 flits without credit. Both
-       read 0 while the core is in reset.
+     - Bits 1:0 the number of occupied skid entries, bits 5:4 the number
+       of matches without credit whose credit has not counted (in flight or
+       parked). Both are sampled from the top level's skid state, which runs
+       two cycles ahead of the tiles, and read 0 while the core is in
+       reset.
 
 * A write that changes a value in use takes effect in the cycle in which the
   core's copy loads, before ``apb_pready`` rises. A weight change applies at
