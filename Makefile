@@ -23,3 +23,12 @@ endef
 include tools/tools.mk
 -include flow/tile/tile.mk
 -include flow/core/core.mk
+
+# LANDING CHECKS
+test:
+	scripts/run_tests.sh
+
+# PROTOCOL MODELS
+# Outside CI: each model runs at both skid depths and both credit sizes.
+model:
+	model/murphi/run_models.sh

@@ -266,7 +266,8 @@ Rules for the output port:
   several cycles.
 * The port never returns more credits of a class than ``CREDIT_INIT`` of that
   class plus the flits of that class that it has received since ``rst_n``
-  was released.
+  was released. A credit for a place that a flit took is returned no
+  earlier than the cycle after that flit's ``out_valid``.
 
 Allocation
 ----------
@@ -409,7 +410,11 @@ crossbar of its output in cycle A+4. In that cycle:
 A flit without credit waits until the credit of its class counts. If its
 ``credit_return`` pulse arrives in cycle t, the flit is on ``out_flit`` in
 cycle t+5, plus one cycle for every older credited entry of that output
-that leaves first.
+that leaves first. This holds also when the credit counts while the flit is
+still on its way to the crossbar: the decision for cycle A+4 is made in
+cycle A+2 from the state at the end of A+1, so the flit enters a skid entry
+and leaves from there. A crossbar flit that takes an entry freed in the same
+cycle becomes the youngest entry.
 
 It follows that:
 
