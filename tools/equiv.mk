@@ -1,0 +1,59 @@
+# EQUIVALENCE
+EQUIV_BUILD   := $(BUILD)/equiv
+EQUIV_WALL_S  := 1800
+EQUIV_THREADS := 4
+
+TILE_RESULTS ?= $(abspath $(BUILD))/xbar_tile/orfs/results/asap7/xbar_tile/base
+TILE_NETLIST ?= $(BUILD)/xbar_tile/synth/xbar_tile.v
+TILE_RTL     ?= rtl/xbar_pkg.sv rtl/xbar_clock_gate.sv rtl/xbar_tile.sv
+CORE_NETLIST ?= $(BUILD)/xbar_core/synth/xbar_core.v
+
+# Slow-corner libraries of every Vt, the same set that synthesis reads.
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+# $(call equiv_check,TOP,RTL FILES,NETLIST,STAGES,WORK,OPTIONS)
+equiv_check = python3 tools/equiv/equiv.py --equiv $(EQUIV) --synth $(SYNTH) \
+  --top $(1) --rtl $(2) --netlist $(3) --stages $(4) --work $(5) \
+  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS) $(6)
+
+# Netlists and work folders can be set on the command line, for a run on a
+# changed copy. The hints stay those of the source's synthesis, and the
+# checker believes none of them.
+TILE_EQUIV_SYNTH_NETLIST ?= $(TILE_NETLIST)
+TILE_EQUIV_NETLIST       ?= $(EQUIV_BUILD)/xbar_tile_placed.v
+CORE_EQUIV_SYNTH_NETLIST ?= $(CORE_NETLIST)
+TILE_EQUIV_STAGES        ?= $(dir $(TILE_NETLIST))stages
+CORE_EQUIV_STAGES        ?= $(dir $(CORE_NETLIST))stages
+TILE_EQUIV_SYNTH_WORK    ?= $(EQUIV_BUILD)/tile_synth
+TILE_EQUIV_WORK          ?= $(EQUIV_BUILD)/tile_placed
+CORE_EQUIV_SYNTH_WORK    ?= $(EQUIV_BUILD)/core_synth
+
+.PHONY: tile-equiv tile-equiv-synth core-equiv-synth
+
+# TILE, SYNTHESIZED
+tile-equiv-synth: $(TILE_EQUIV_SYNTH_NETLIST)
+	$(call equiv_check,xbar_tile,$(TILE_RTL),$<,$(TILE_EQUIV_STAGES),$(TILE_EQUIV_SYNTH_WORK), \
+	  --clock clk)
+
+# TILE, PLACED
+# The tap and end cells hold no logic and are left out of the netlist, so
+# that the checker drops nothing of its own accord. The scan chains are
+# compared with scan_en held low, and scan_out, which the source ties low,
+# is taken off both sides.
+$(EQUIV_BUILD)/xbar_tile_placed.v: $(TILE_RESULTS)/3_place.odb tools/equiv/write_netlist.tcl
+	mkdir -p $(EQUIV_BUILD)
+	ODB=$< NETLIST=$(abspath $@) $(call pnr_script,tools/equiv/write_netlist.tcl) \
+	  > $(EQUIV_BUILD)/xbar_tile_placed.log 2>&1 || { tail -20 $(EQUIV_BUILD)/xbar_tile_placed.log; exit 1; }
+
+tile-equiv: $(TILE_EQUIV_NETLIST)
+	$(call equiv_check,xbar_tile,$(TILE_RTL),$<,$(TILE_EQUIV_STAGES),$(TILE_EQUIV_WORK), \
+	  --clock clk --constant scan_en=0 --remove-port scan_out)
+
+# TOP, SYNTHESIZED
+# The tiles are black boxes, compared at their pins. The three clocks are
+# asynchronous, so the checker's guard against pulses on clocks and clears
+# is off and crossings are left to the crossing check.
+core-equiv-synth: $(CORE_EQUIV_SYNTH_NETLIST)
+	$(call equiv_check,xbar_core,$(RTL_FILES),$<,$(CORE_EQUIV_STAGES),$(CORE_EQUIV_SYNTH_WORK), \
+	  --blackbox xbar_tile --clock clk --clock pclk --clock test_clk --several-clocks)

@@ -1,0 +1,50 @@
+# SIMULATION
+RESET_X_BUILD   := $(BUILD)/reset_x
+RESET_X_TB      := tests/reset_x/xbar_core_reset_x_tb.sv
+RESET_X_SEED    := 1
+RESET_X_TIMEOUT := 900
+
+TILE_NETLIST ?= $(BUILD)/xbar_tile/synth/xbar_tile.v
+CORE_NETLIST ?= $(BUILD)/xbar_core/synth/xbar_core.v
+
+# Netlists can be set on the command line, for a run on a changed copy.
+RESET_X_CORE_NETLIST ?= $(CORE_NETLIST)
+RESET_X_TILE_NETLIST ?= $(TILE_NETLIST)
+RESET_X_WORK         ?= $(RESET_X_BUILD)/run
+
+# CELL MODELS
+# The kit models only the RVT cells. The LVT and SLVT cells share their
+# function, so their models are copies with the cell names changed, kept in
+# the build folder. The copies leave out the primitives, which the RVT
+# models already define.
+RESET_X_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+RESET_X_RVT    := $(wildcard $(RESET_X_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)
+
+$(RESET_X_BUILD)/cells/%.stamp: $(RESET_X_RVT)
+	mkdir -p $(dir $@)
+	for model in $(RESET_X_RVT); do \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e '/^primitive/,/^endprimitive/d' $$model \
+	    > $(dir $@)$*_$$(basename $$model) || exit 1; \
+	done
+	touch $@
+
+.PHONY: core-reset-x
+
+# FOUR-STATE RESET TEST
+# The netlists start from X, without delays, and must give known control
+# outputs once the core leaves reset.
+core-reset-x: $(RESET_X_CORE_NETLIST) $(RESET_X_TILE_NETLIST) $(RESET_X_TB) \
+  $(RESET_X_BUILD)/cells/L.stamp $(RESET_X_BUILD)/cells/SL.stamp
+	rm -rf $(RESET_X_WORK)
+	mkdir -p $(RESET_X_WORK)
+	{ echo rtl/xbar_pkg.sv; \
+	  for model in $(RESET_X_RVT) $(RESET_X_MODELS)/empty.v $(RESET_X_BUILD)/cells/L_*.v $(RESET_X_BUILD)/cells/SL_*.v; do \
+	    echo "-v $$model"; done; \
+	  echo "-v $(RESET_X_TILE_NETLIST)"; \
+	  echo $(RESET_X_CORE_NETLIST); \
+	  echo $(RESET_X_TB); } > $(RESET_X_WORK)/files.f
+	timeout $(RESET_X_TIMEOUT) $(SIM) sim -f $(RESET_X_WORK)/files.f --top xbar_core_reset_x_tb \
+	  --seed $(RESET_X_SEED) -nospecify > $(RESET_X_WORK)/sim.log 2>&1; \
+	  status=$$?; grep 'xbar_core_reset_x_tb:' $(RESET_X_WORK)/sim.log | head -30; \
+	  if [ $$status -ne 0 ] || ! grep -q 'xbar_core_reset_x_tb: PASS' $(RESET_X_WORK)/sim.log; then \
+	    grep -i -E 'error|fatal' $(RESET_X_WORK)/sim.log | head -10; echo "core-reset-x: FAIL, simulator exit $$status, log $(RESET_X_WORK)/sim.log"; exit 1; fi
