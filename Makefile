@@ -21,8 +21,10 @@ $(shell mkdir -p $(BUILD)/stamps; \
 endef
 
 include tools/tools.mk
--include flow/tile/tile.mk
+include flow/tile/tile.mk
 -include flow/core/core.mk
+include tools/equiv.mk
+include tools/sim.mk
 
 # LANDING CHECKS
 test:
