@@ -36,8 +36,9 @@ flow_source $platform/setRC.tcl
 # CELL CHOICE
 # Flops must have an SDFH twin for the scan swap, so DFFHQx4 and the other
 # flops without one are barred. Scan flops and clock gates come only from the
-# source or the swap after the floorplan.
-set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* \
+# source or the swap after the floorplan. DFFASRHQN stays free because the
+# reset synchronisers, which are never scanned, need a flop with a clear.
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* \
   SDF* ICG* DHL* DLL*]
 
 # REGISTERS
