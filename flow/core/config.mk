@@ -1,0 +1,67 @@
+export DESIGN_NAME     = xbar_core
+export DESIGN_NICKNAME = xbar_core
+export PLATFORM        = asap7
+
+CORE_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+CORE_ROOT     := $(abspath $(CORE_FLOW_DIR)/../..)
+
+# SYNTHESIS
+# The netlist comes from the team's synthesis with xbar_tile as a black box;
+# core.mk passes its path.
+export SYNTH_NETLIST_FILES = $(CORE_NETLIST)
+export SDC_FILE            = $(CORE_ROOT)/constraints/xbar_core_func.sdc
+export ASAP7_USE_VT       ?= RVT LVT SLVT
+export CORNER              = WC
+
+# TILE VIEWS
+export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_LIBS = $(TILE_LIB_SLOW)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
+
+# FLOORPLAN
+# Channel widths are upper bounds; the scripts round them down to the
+# track and row grids.
+export CHANNEL_WEST_UM   = 12.0
+export CHANNEL_CENTRE_UM = 12.0
+export CHANNEL_NORTH_UM  = 12.0
+export CHANNEL_SOUTH_UM  = 12.0
+export TILE_GAP_UM       = 0.0
+export PRE_FLOORPLAN_TCL    = $(CORE_FLOW_DIR)floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(CORE_FLOW_DIR)scan.tcl
+export MACRO_PLACEMENT_TCL  = $(CORE_FLOW_DIR)macros.tcl
+export POST_MACRO_PLACE_TCL = $(CORE_FLOW_DIR)pins.tcl
+export CONTROL_PIN_LAYERS   = M3 M5
+export CONTROL_PIN_TRACKS   = 2
+export WEST_PIN_LAYER       = M4
+export WEST_PIN_TRACKS      = 2
+export MACRO_PLACE_HALO     = 0.5 0.5
+export ROW_HALO_X_UM        = 0.216
+export ROW_HALO_Y_UM        = 0.27
+export MACRO_ROWS_HALO_X    = $(ROW_HALO_X_UM)
+export MACRO_ROWS_HALO_Y    = $(ROW_HALO_Y_UM)
+export TAPCELL_TCL          = $(CORE_FLOW_DIR)taps.tcl
+export PDN_TCL              = $(CORE_FLOW_DIR)pdn.tcl
+export POST_PDN_TCL         = $(CORE_FLOW_DIR)bumps.tcl
+export BUMP_PITCH_UM        = 50.0
+export BUMP_PAD_UM          = 16.0
+export POWER_SOURCES_FILE   = $(CORE_BUILD)/power_sources.toml
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CORE_FLOW_DIR)regions.tcl
+export CONTROL_DENSITY        = 0.65
+export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(CORE_FLOW_DIR)port_buffers.tcl
+export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
+export PORT_BUFFER_ROWS       = 6
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1
+export HOLD_SLACK_MARGIN   = 0.02
