@@ -18,25 +18,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "test_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "xbar_core_tb",
-    "files": ["model/xbar_ref_model.sv", "tb/xbar_core_tb.sv"],
+    "files": [
+      "model/xbar_ref_model.sv",
+      "tb/xbar_bench_pkg.sv",
+      "tb/xbar_core_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=starve +seed=1",
+      "+test=priority +seed=1",
+      "+test=vc_pair +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_apb +seed=1",
+      "+test=reset_both +seed=1",
+      "+test=reset_xfer +seed=1",
+      "+test=credit_init +seed=1",
+      "+test=apb +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/xbar_ref_model.sv",
-  "macros": ["xbar_tile"],
+  "macros": [
+    "xbar_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/core/config.mk", "sdc": ["constraints/xbar_core_func.sdc"]},
-  "goal": {"figure": "bench_port_flits_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/core/config.mk",
+    "sdc": [
+      "constraints/xbar_core_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_flits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -17,3 +17,8 @@ sdc = ["constraints/xbar_core_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/xbar_core_capture.sdc"]
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

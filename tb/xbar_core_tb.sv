@@ -1,0 +1,974 @@
+`timescale 1ns/1ps
+
+module xbar_core_tb;
+
+  import xbar_pkg::*;
+  import xbar_ref_model_pkg::*;
+
+  import xbar_bench_pkg::*;
+
+  localparam real DRIVE_SKEW = 0.1;
+
+  // CLOCKS
+  real  clk_period = 1.0;
+  logic clk        = 1'b0;
+  logic pclk       = 1'b0;
+  logic test_clk   = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // pclk and test_clk are offset so that no edge meets a clk edge
+  initial begin
+    #3.3;
+    forever begin
+      pclk = ~pclk;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #0.7;
+    forever begin
+      test_clk = ~test_clk;
+      #(TEST_CLK_PERIOD / 2.0);
+    end
+  end
+
+  // DUT
+  logic                              rst_n         = 1'b0;
+  logic                              presetn       = 1'b0;
+  logic                              test_mode     = 1'b0;
+  logic                              scan_en       = 1'b0;
+  logic [SCAN_CHAINS-1:0]            scan_in       = '0;
+  logic [NUM_PORTS*FLIT_BITS-1:0]    in_flit       = '0;
+  logic [HEADS-1:0]                  req_valid     = '0;
+  logic [HEADS*PORT_BITS-1:0]        req_dest      = '0;
+  logic [HEADS*CLASS_BITS-1:0]       req_class     = '0;
+  logic [OUTPUT_CLASSES-1:0]         credit_return = '0;
+  logic                              apb_psel      = 1'b0;
+  logic                              apb_penable   = 1'b0;
+  logic                              apb_pwrite    = 1'b0;
+  logic [11:0]                       apb_paddr     = '0;
+  logic [31:0]                       apb_pwdata    = '0;
+  wire  [31:0]                       apb_prdata;
+  wire                               apb_pready;
+  wire                               apb_pslverr;
+  wire  [NUM_PORTS*FLIT_BITS-1:0]    out_flit;
+  wire  [NUM_PORTS-1:0]              out_valid;
+  wire  [NUM_PORTS*CLASS_BITS-1:0]   out_class;
+  wire  [NUM_PORTS-1:0]              gnt_valid;
+  wire  [NUM_PORTS*VC_BITS-1:0]      gnt_vc;
+  wire  [SCAN_CHAINS-1:0]            scan_out;
+
+  xbar_core dut (
+    .clk           (clk),
+    .pclk          (pclk),
+    .test_clk      (test_clk),
+    .rst_n         (rst_n),
+    .presetn       (presetn),
+    .test_mode     (test_mode),
+    .in_flit       (in_flit),
+    .out_flit      (out_flit),
+    .out_valid     (out_valid),
+    .out_class     (out_class),
+    .req_valid     (req_valid),
+    .req_dest      (req_dest),
+    .req_class     (req_class),
+    .gnt_valid     (gnt_valid),
+    .gnt_vc        (gnt_vc),
+    .credit_return (credit_return),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+
+  // BENCH
+  xbar_bench bench = new();
+
+  // Inputs change DRIVE_SKEW after the edge and outputs are sampled mid-cycle, so nothing races an edge
+  always @(negedge clk)
+    bench.sample_outputs(gnt_valid, gnt_vc, out_valid, out_class, out_flit);
+
+  always @(posedge clk)
+    bench.clock_edge($realtime, rst_n, req_valid, req_dest, req_class, in_flit, credit_return);
+
+  always @(posedge clk) begin
+    #(DRIVE_SKEW);
+    rst_n         = bench.rst_n_drive;
+    req_valid     = bench.next_req_valid;
+    req_dest      = bench.next_req_dest;
+    req_class     = bench.next_req_class;
+    in_flit       = bench.next_in_flit;
+    credit_return = bench.next_credit_return;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL watchdog expired at %0t in test %s", $realtime, bench.test_name);
+    $fatal(1, "watchdog");
+  end
+
+  // APB MASTER
+  // Call at a rising edge of pclk; returns just after the edge that ends the transfer
+  task automatic apb_transfer(input logic [11:0] addr, input bit write, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, output bit done);
+    int  edges;
+    bit  timed_out;
+    bit  ready;
+    real ready_time;
+    #(DRIVE_SKEW);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr   = addr;
+    apb_pwrite  = write;
+    apb_pwdata  = wdata;
+    bench.apb_start(addr, write, wdata, $realtime);
+    edges      = 0;
+    timed_out  = 0;
+    ready      = 0;
+    ready_time = $realtime;
+    rdata      = '0;
+    slverr     = 0;
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    if (presetn)
+      apb_penable = 1'b1;
+    while (presetn) begin
+      @(negedge pclk);
+      if (!presetn)
+        break;
+      edges++;
+      if (apb_pready) begin
+        ready      = 1;
+        ready_time = $realtime;
+        rdata      = apb_prdata;
+        slverr     = apb_pslverr;
+        break;
+      end
+      if (edges > APB_TIMEOUT) begin
+        timed_out = 1;
+        break;
+      end
+    end
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    done = ready && presetn;
+    bench.apb_end(ready_time, done, timed_out, edges, rdata, slverr);
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          done;
+    @(posedge pclk);
+    apb_transfer(addr, 1, data, rdata, slverr, done);
+    bench.check(done, $sformatf("APB write of 0x%03h did not complete", addr));
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] rdata);
+    bit slverr;
+    bit done;
+    @(posedge pclk);
+    apb_transfer(addr, 0, 32'h0, rdata, slverr, done);
+    bench.check(done, $sformatf("APB read of 0x%03h did not complete", addr));
+  endtask
+
+  task automatic apb_check(input logic [11:0] addr);
+    logic [31:0] rdata;
+    apb_read(addr, rdata);
+  endtask
+
+  bit presetn_at_edge = 1'b0;
+
+  always @(posedge pclk)
+    presetn_at_edge <= presetn;
+
+  always @(negedge pclk)
+    bench.apb_monitor(presetn, presetn_at_edge, apb_psel, apb_penable, apb_pwrite, apb_pready, apb_prdata);
+
+  always @(negedge presetn)
+    bench.preset_asserted($realtime);
+
+  always @(posedge presetn)
+    bench.preset_released($realtime);
+
+  // SEQUENCE HELPERS
+  task automatic wait_cycles(input int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  // Waits until the configuration changes in flight have one reading left in the model
+  task automatic wait_settled(input int limit);
+    int waited;
+    waited = 0;
+    while (bench.candidates.size() > 1 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic core_reset(input int n);
+    @(negedge clk);
+    bench.rst_n_next = 0;
+    repeat (n) @(negedge clk);
+    bench.rst_n_next = 1;
+  endtask
+
+  // Asserts presetn after a delay, holds it for its minimum length and returns at the releasing pclk edge
+  task automatic apb_reset(input real delay);
+    #(delay);
+    presetn     = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    repeat (4) @(posedge pclk);
+    #(DRIVE_SKEW);
+    presetn = 1'b1;
+  endtask
+
+  task automatic power_on();
+    repeat (4) @(posedge pclk);
+    #(DRIVE_SKEW);
+    presetn = 1'b1;
+    wait_cycles(20);
+    bench.rst_n_next = 1;
+    wait_cycles(10);
+  endtask
+
+  // CREDIT_INIT written while rst_n is low, rst_n released right after the last write
+  task automatic reset_with_credit_init(input int value0, input int value1, input int value2, input int value3);
+    int values [4];
+    values = '{value0, value1, value2, value3};
+    @(negedge clk);
+    bench.rst_n_next = 0;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      apb_write(ADDR_CREDIT_INIT + 12'(4 * c), 32'(values[c]));
+    bench.rst_n_next = 1;
+    wait_cycles(4);
+  endtask
+
+  task automatic drain();
+    int waited;
+    waited = 0;
+    bench.traffic_off();
+    bench.credits(1024, 1024);
+    while (bench.outstanding() > 0 && waited < DRAIN_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bench.outstanding() > 0)
+      bench.fail($sformatf("%0d flits still queued or undelivered after %0d cycles", bench.outstanding(), DRAIN_LIMIT));
+    wait_cycles(20);
+  endtask
+
+  // Counts must be back at CREDIT_INIT once everything is delivered
+  task automatic check_counts_restored(input int reads);
+    for (int n = 0; n < reads; n++) begin
+      int          o;
+      int          c;
+      logic [31:0] rdata;
+      o = bench.urand(NUM_PORTS);
+      c = bench.urand(NUM_CLASSES);
+      apb_read(ADDR_CREDIT_COUNT + 12'(4 * (NUM_CLASSES * o + c)), rdata);
+      bench.check(rdata == 32'(bench.capacity[c]), $sformatf("CREDIT_COUNT[%0d][%0d] reads %0d after draining, expected %0d",
+                                                 o, c, rdata, bench.capacity[c]));
+    end
+  endtask
+
+  task automatic finish_run();
+    drain();
+    check_counts_restored(2);
+    if (!bench.model_dead)
+      bench.check(bench.candidates.size() >= 1, "no reference model state left");
+    $display("FIGURE cycles %0d", bench.cyc);
+    $display("NOTE test %s: %0d flits delivered, %0d of them released from the skid after a late credit, %0d model states at most",
+             bench.test_name, bench.delivered_all, bench.released_count, bench.candidate_max);
+    if (bench.fail_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first at %s", bench.fail_count, bench.first_failure);
+    $finish;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int  figure;
+    real from_ns;
+    real to_ns;
+    power_on();
+
+    bench.traffic(GEN_BACKLOG, 0, 4'hf, 16'hffff, 4'hf);
+    wait_cycles(300);
+    bench.clear_statistics();
+    wait_cycles(2000);
+    figure = bench.delivered_total * 1000 / (NUM_PORTS * 2000);
+    $display("FIGURE port_flits_per_kcycle %0d", figure);
+
+    bench.traffic(GEN_RATE, 512, 4'hf, 16'hffff, 4'hf);
+    wait_cycles(300);
+    bench.queue_check = 1;
+    bench.queue_max   = 0;
+    bench.clear_statistics();
+    from_ns = $realtime;
+    wait_cycles(2000);
+    to_ns = $realtime;
+    bench.queue_check = 0;
+    $display("FIGURE power_from_ns %0d", int'(from_ns));
+    $display("FIGURE power_to_ns %0d", int'(to_ns));
+    $display("FIGURE full_load_flits_per_kcycle %0d", bench.delivered_total * 1000 / (NUM_PORTS * 2000));
+    $display("FIGURE full_load_queue_max %0d", bench.queue_max);
+  endtask
+
+  task automatic test_starve();
+    logic [31:0] rdata;
+    int          control_before;
+    power_on();
+    reset_with_credit_init(2, 1, 2, 1);
+
+    // data and control classes starved at random rates
+    bench.traffic(GEN_RATE, 300, 4'hf, 16'hffff, 4'hf);
+    bench.credits(16, 256);
+    wait_cycles(1000);
+    for (int n = 0; n < 4; n++)
+      apb_check(ADDR_SKID_STATUS + 12'(4 * bench.urand(NUM_PORTS)));
+
+    // control class served while data classes are parked
+    bench.control_wait_check = 1;
+    bench.control_wait_from  = bench.cyc;
+    bench.credits(8, 64);
+    for (int o = 0; o < NUM_PORTS; o++)
+      bench.drain_rate[NUM_CLASSES * o] = 1024;
+    wait_cycles(1000);
+    bench.control_wait_check = 0;
+    $display("FIGURE control_wait_max %0d", bench.control_wait_max);
+    drain();
+
+    // output 3: classes 1 to SKID_DEPTH parked without credit, control count 1
+    reset_with_credit_init(1, 1, 1, 1);
+    bench.clear_statistics();
+    for (int c = 0; c < NUM_CLASSES; c++)
+      bench.drain_rate[NUM_CLASSES * 3 + c] = 0;
+    for (int c = 1; c <= SKID_DEPTH; c++) begin
+      @(negedge clk);
+      bench.push_flit(8, c, 3, c);
+      bench.push_flit(9, c, 3, c);
+      wait_cycles(30);
+      bench.check(bench.delivered_class[NUM_CLASSES * 3 + c] == 1,
+            $sformatf("output 3 class %0d delivered %0d flits on one credit", c, bench.delivered_class[NUM_CLASSES * 3 + c]));
+      bench.check(bench.expect_queue[NUM_CLASSES * 3 + c].size() == 1, $sformatf("no flit of class %0d parked at output 3", c));
+    end
+    apb_read(ADDR_SKID_STATUS + 12'(4 * 3), rdata);
+    bench.check(rdata == 32'(SKID_DEPTH + 16 * SKID_DEPTH), $sformatf("SKID_STATUS[3] reads 0x%0h with the skid full", rdata));
+    apb_read(ADDR_CREDIT_COUNT + 12'(4 * (NUM_CLASSES * 3 + 1)), rdata);
+    bench.check(rdata == 32'h7f, $sformatf("CREDIT_COUNT[3][1] reads 0x%0h with a parked flit", rdata));
+
+    @(negedge clk);
+    control_before = bench.delivered_class[NUM_CLASSES * 3];
+    bench.push_flit(10, 0, 3, 0);
+    bench.push_flit(11, 0, 3, 0);
+    wait_cycles(30);
+    bench.check(bench.delivered_class[NUM_CLASSES * 3] == control_before + 1,
+          "control flit with its one credit not served while the skid of output 3 is full");
+    bench.check(bench.expect_queue[NUM_CLASSES * 3].size() == 0, "control flit matched without credit while the skid is full");
+    bench.drain_rate[NUM_CLASSES * 3] = 1024;
+    wait_cycles(30);
+    bench.check(bench.delivered_class[NUM_CLASSES * 3] == control_before + 2, "second control flit not served once its credit returned");
+    for (int c = 1; c <= SKID_DEPTH; c++)
+      bench.drain_rate[NUM_CLASSES * 3 + c] = 1024;
+    wait_cycles(30);
+    for (int c = 1; c <= SKID_DEPTH; c++)
+      bench.check(bench.expect_queue[NUM_CLASSES * 3 + c].size() == 0, $sformatf("parked class %0d flit not released", c));
+
+    // same case with bench.traffic on every other output
+    bench.traffic(GEN_RATE, 400, 4'hf, 16'hfff7, 4'hf);
+    bench.credits(32, 512);
+    wait_cycles(800);
+  endtask
+
+  task automatic test_priority();
+    int shares [NUM_CLASSES];
+    int total;
+    power_on();
+    for (int o = 0; o < NUM_PORTS; o++)
+      apb_write(ADDR_WRR_WEIGHT + 12'(4 * o), (o == 7) ? 32'h520 : 32'(bench.urand(4096)));
+
+    // control class beats every data class at output 7
+    bench.traffic(GEN_BACKLOG, 0, 4'hf, 16'h0080, 4'hf);
+    for (int i = 0; i < 8; i++)
+      for (int v = 0; v < NUM_VCS; v++) begin
+        bench.vc_dest[NUM_VCS * i + v]  = 7;
+        bench.vc_class[NUM_VCS * i + v] = v;
+      end
+    for (int i = 8; i < NUM_PORTS; i++)
+      bench.gen_mode[i] = GEN_OFF;
+    wait_cycles(100);
+    bench.clear_statistics();
+    wait_cycles(500);
+    bench.check(bench.delivered_class[NUM_CLASSES * 7] >= 490, $sformatf("output 7 delivered %0d control flits in 500 cycles",
+                                                             bench.delivered_class[NUM_CLASSES * 7]));
+    for (int c = 1; c < NUM_CLASSES; c++)
+      bench.check(bench.delivered_class[NUM_CLASSES * 7 + c] == 0,
+            $sformatf("output 7 delivered class %0d while control requests were eligible", c));
+
+    // weights 0, 2 and 5 give turns of 1, 3 and 6 matches
+    for (int i = 0; i < 8; i++)
+      bench.gen_vc_mask[i] = 'he;
+    wait_cycles(100);
+    bench.clear_statistics();
+    wait_cycles(1000);
+    total = 0;
+    for (int c = 1; c < NUM_CLASSES; c++)
+      total += bench.delivered_class[NUM_CLASSES * 7 + c];
+    shares = '{0, 100, 300, 600};
+    for (int c = 1; c < NUM_CLASSES; c++)
+      bench.check(bench.delivered_class[NUM_CLASSES * 7 + c] * 1000 >= (shares[c] - 20) * total
+         && bench.delivered_class[NUM_CLASSES * 7 + c] * 1000 <= (shares[c] + 20) * total,
+            $sformatf("class %0d took %0d of %0d matches at output 7, weights 0x520", c,
+                      bench.delivered_class[NUM_CLASSES * 7 + c], total));
+
+    // new weights take over at the next data match
+    apb_write(ADDR_WRR_WEIGHT + 12'(4 * 7), 32'h003);
+    wait_cycles(100);
+    bench.clear_statistics();
+    wait_cycles(1200);
+    total = 0;
+    for (int c = 1; c < NUM_CLASSES; c++)
+      total += bench.delivered_class[NUM_CLASSES * 7 + c];
+    shares = '{0, 667, 167, 167};
+    for (int c = 1; c < NUM_CLASSES; c++)
+      bench.check(bench.delivered_class[NUM_CLASSES * 7 + c] * 1000 >= (shares[c] - 20) * total
+         && bench.delivered_class[NUM_CLASSES * 7 + c] * 1000 <= (shares[c] + 20) * total,
+            $sformatf("class %0d took %0d of %0d matches at output 7, weights 0x003", c,
+                      bench.delivered_class[NUM_CLASSES * 7 + c], total));
+
+    // random weights under random bench.traffic, changed while it runs
+    bench.traffic(GEN_RATE, 700, 4'hf, 16'hffff, 4'hf);
+    bench.credits(256, 1024);
+    for (int n = 0; n < 6; n++) begin
+      apb_write(ADDR_WRR_WEIGHT + 12'(4 * bench.urand(NUM_PORTS)), 32'(bench.urand(4096)));
+      wait_settled(1000);
+      wait_cycles(50);
+    end
+  endtask
+
+  task automatic test_vc_pair();
+    int alternations;
+    int counts [NUM_VCS];
+    power_on();
+
+    // input 0 VC0 and VC1 against inputs 1 and 2, all for output 5 class 1
+    bench.traffic(GEN_BACKLOG, 0, 4'h3, 16'h0020, 4'h2);
+    for (int i = 3; i < NUM_PORTS; i++)
+      bench.gen_mode[i] = GEN_OFF;
+    wait_cycles(50);
+    bench.log_input = 0;
+    bench.grant_log.delete();
+    wait_cycles(600);
+    bench.log_input = -1;
+    alternations = 0;
+    counts = '{0, 0, 0, 0};
+    foreach (bench.grant_log[n]) begin
+      counts[bench.grant_log[n]]++;
+      if (n > 0 && bench.grant_log[n] != bench.grant_log[n - 1])
+        alternations++;
+    end
+    $display("NOTE input 0 grants: VC0 %0d, VC1 %0d, %0d alternations", counts[0], counts[1], alternations);
+    bench.check(bench.grant_log.size() >= 150, $sformatf("input 0 matched %0d times in 600 cycles at output 5", bench.grant_log.size()));
+    bench.check(alternations == bench.grant_log.size() - 1, "grants to input 0 do not alternate between VC0 and VC1");
+    drain();
+
+    // input 4: VC0 and VC2 both for output 6 class 1, next head of VC0 elsewhere
+    @(negedge clk);
+    bench.push_flit(4, 0, 6, 1);
+    bench.push_flit(4, 0, 9, 2);
+    bench.push_flit(4, 2, 6, 1);
+    wait_cycles(40);
+    bench.check(bench.delivered_class[NUM_CLASSES * 6 + 1] >= 2 && bench.delivered_class[NUM_CLASSES * 9 + 2] >= 1,
+          "flits of input 4 VC0 and VC2 not delivered to their outputs");
+    drain();
+
+    // the same on every input with random pairs and outputs
+    for (int round = 0; round < 6; round++) begin
+      @(negedge clk);
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        int first_vc;
+        int second_vc;
+        int o;
+        int c;
+        first_vc  = bench.urand(NUM_VCS);
+        second_vc = (first_vc + 1 + bench.urand(NUM_VCS - 1)) % NUM_VCS;
+        o = bench.urand(NUM_PORTS);
+        c = bench.urand(NUM_CLASSES);
+        bench.push_flit(i, first_vc, o, c);
+        bench.push_flit(i, first_vc, bench.urand(NUM_PORTS), bench.urand(NUM_CLASSES));
+        bench.push_flit(i, second_vc, o, c);
+        bench.push_flit(i, second_vc, o, c);
+      end
+      wait_cycles(60);
+    end
+
+    // heavy collisions: two outputs, one class
+    bench.traffic(GEN_RATE, 100, 4'hf, 16'h0101, 4'h2);
+    wait_cycles(800);
+    bench.traffic(GEN_BACKLOG, 0, 4'hf, 16'h8001, 4'h3);
+    bench.credits(128, 1024);
+    wait_cycles(600);
+  endtask
+
+  task automatic test_reset_core();
+    power_on();
+    reset_with_credit_init(8, 8, 8, 8);
+    bench.traffic(GEN_RATE, 600, 4'hf, 16'hffff, 4'hf);
+    for (int round = 0; round < 6; round++) begin
+      bench.credits(64, 1024);
+      wait_cycles(150 + bench.urand(250));
+      core_reset(16);
+      @(negedge clk);
+      apb_check(ADDR_CREDIT_COUNT + 12'(4 * bench.urand(OUTPUT_CLASSES)));
+    end
+
+    // STATUS.CORE_RESET reads 1 through a long reset
+    wait_cycles(100);
+    @(negedge clk);
+    bench.rst_n_next = 0;
+    wait_cycles(20);
+    begin
+      logic [31:0] rdata;
+      apb_read(ADDR_STATUS, rdata);
+      bench.check(rdata == 32'h1, $sformatf("STATUS reads 0x%0h during rst_n", rdata));
+      apb_read(ADDR_CREDIT_COUNT + 12'(4 * 9), rdata);
+      bench.check(rdata == 32'h8, $sformatf("CREDIT_COUNT reads 0x%0h during rst_n, CREDIT_INIT is 8", rdata));
+    end
+    @(negedge clk);
+    bench.rst_n_next = 1;
+    wait_cycles(600);
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          done;
+    power_on();
+    bench.traffic(GEN_RATE, 500, 4'hf, 16'hffff, 4'hf);
+    bench.credits(256, 1024);
+
+    // weights back to zero while bench.traffic goes on
+    for (int o = 0; o < NUM_PORTS; o++)
+      apb_write(ADDR_WRR_WEIGHT + 12'(4 * o), 32'(1 + bench.urand(4095)));
+    wait_cycles(200);
+    apb_reset(real'(bench.urand(97)) / 10.0);
+    apb_transfer(ADDR_CTRL, 0, 32'h0, rdata, slverr, done);
+    bench.check(done && rdata == 32'h1, "CTRL read in the first cycle after presetn did not return 1");
+    apb_check(ADDR_WRR_WEIGHT + 12'(4 * bench.urand(NUM_PORTS)));
+    wait_cycles(200);
+
+    // GRANT_EN comes back with presetn
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_cycles(100);
+    bench.clear_statistics();
+    wait_cycles(100);
+    bench.check(bench.grant_total == 0, $sformatf("%0d grants with GRANT_EN clear", bench.grant_total));
+    apb_reset(real'(bench.urand(97)) / 10.0);
+    apb_transfer(ADDR_WRR_WEIGHT + 12'(4 * 2), 1, 32'h321, rdata, slverr, done);
+    bench.check(done, "write in the first cycle after presetn did not complete");
+    wait_cycles(100);
+    bench.check(bench.grant_total > 100, "grants did not resume after presetn");
+
+    // CREDIT_INIT back to 16 on presetn, counts kept
+    apb_write(ADDR_CREDIT_INIT + 12'(4 * 1), 32'd12);
+    wait_cycles(50);
+    apb_reset(real'(bench.urand(97)) / 10.0);
+    apb_transfer(ADDR_CREDIT_INIT + 12'(4 * 1), 0, 32'h0, rdata, slverr, done);
+    bench.check(done && rdata == 32'd16, "CREDIT_INIT[1] not back at its reset value after presetn");
+    wait_cycles(100);
+    core_reset(16);
+    wait_cycles(200);
+
+    // the slave ignores a transfer while presetn is low
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    presetn    = 1'b0;
+    apb_psel   = 1'b1;
+    apb_paddr  = ADDR_ID;
+    apb_pwrite = 1'b0;
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    apb_penable = 1'b1;
+    repeat (3) @(posedge pclk);
+    #(DRIVE_SKEW);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    presetn     = 1'b1;
+    apb_transfer(ADDR_ID, 0, 32'h0, rdata, slverr, done);
+    bench.check(done, "ID read in the first cycle after presetn did not complete");
+    wait_cycles(200);
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          done;
+    power_on();
+    for (int round = 0; round < 6; round++) begin
+      // configuration away from reset values, written while the core is idle
+      drain();
+      for (int n = 0; n < 3; n++)
+        apb_write(ADDR_WRR_WEIGHT + 12'(4 * bench.urand(NUM_PORTS)), 32'(bench.urand(4096)));
+      if (round % 3 != 1)
+        apb_write(ADDR_CREDIT_INIT + 12'(4 * bench.urand(NUM_CLASSES)), 32'(4 + bench.urand(20)));
+      wait_settled(100);
+      bench.traffic(GEN_RATE, 600, 4'hf, 16'hffff, 4'hf);
+      bench.credits(64, 1024);
+      wait_cycles(100 + bench.urand(300));
+
+      @(negedge clk);
+      bench.rst_n_next = 0;
+      presetn    = 1'b0;
+      case (round % 3)
+        0: begin
+          // released together
+          repeat (4) @(posedge pclk);
+          #(DRIVE_SKEW);
+          presetn = 1'b1;
+          bench.rst_n_next = 1;
+        end
+        1: begin
+          // rst_n first, at its minimum length
+          fork
+            begin
+              repeat (4) @(posedge pclk);
+              #(DRIVE_SKEW);
+              presetn = 1'b1;
+            end
+            begin
+              wait_cycles(16);
+              bench.rst_n_next = 1;
+            end
+          join
+        end
+        default: begin
+          // presetn first
+          repeat (4) @(posedge pclk);
+          #(DRIVE_SKEW);
+          presetn = 1'b1;
+          apb_transfer(ADDR_CTRL, 0, 32'h0, rdata, slverr, done);
+          bench.check(done && rdata == 32'h1, "CTRL read after presetn did not return 1");
+          @(negedge clk);
+          bench.rst_n_next = 1;
+          @(posedge pclk);
+        end
+      endcase
+      apb_transfer(ADDR_CREDIT_COUNT + 12'(4 * bench.urand(OUTPUT_CLASSES)), 0, 32'h0, rdata, slverr, done);
+      bench.check(done, "read in the first cycle after both resets did not complete");
+    end
+    wait_cycles(300);
+  endtask
+
+  task automatic test_reset_xfer();
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          done;
+    int          span;
+    power_on();
+    bench.traffic(GEN_RATE, 300, 4'hf, 16'hffff, 4'hf);
+    bench.credits(512, 1024);
+
+    apb_read(ADDR_CREDIT_COUNT, rdata);
+    span = int'((bench.xfer_t1 - bench.xfer_t0) / clk_period) + 2;
+    $display("NOTE an APB transfer spans %0d clk cycles", span);
+
+    // rst_n asserted in each clk cycle of a transfer, which must still complete
+    for (int k = 0; k < span; k++) begin
+      logic [11:0] addr;
+      bit          write;
+      logic [31:0] data;
+      case (k % 4)
+        0: begin addr = ADDR_CREDIT_COUNT + 12'(4 * bench.urand(OUTPUT_CLASSES)); write = 0; data = 0; end
+        1: begin addr = ADDR_WRR_WEIGHT + 12'(4 * bench.urand(NUM_PORTS)); write = 1; data = 32'(bench.urand(4096)); end
+        2: begin addr = ADDR_STATUS; write = 0; data = 0; end
+        default: begin addr = ADDR_CTRL; write = 1; data = 32'h1; end
+      endcase
+      bench.xfer_started = 0;
+      fork
+        begin
+          @(posedge pclk);
+          apb_transfer(addr, write, data, rdata, slverr, done);
+          bench.check(done, $sformatf("transfer with rst_n asserted %0d cycles in did not complete", k));
+        end
+        begin
+          while (!bench.xfer_started)
+            @(posedge clk);
+          repeat (k) @(posedge clk);
+          core_reset(16);
+        end
+      join
+      wait_cycles(30);
+    end
+
+    // presetn asserted in each clk cycle of a transfer
+    for (int k = 0; k < span; k++) begin
+      logic [11:0] addr;
+      bit          write;
+      logic [31:0] data;
+      case (k % 4)
+        0: begin addr = ADDR_CREDIT_INIT + 12'(4 * bench.urand(NUM_CLASSES)); write = 1; data = 32'(1 + bench.urand(63)); end
+        1: begin addr = ADDR_CREDIT_COUNT + 12'(4 * bench.urand(OUTPUT_CLASSES)); write = 0; data = 0; end
+        2: begin addr = ADDR_CTRL; write = 1; data = 32'h1; end
+        default: begin addr = ADDR_ID; write = 0; data = 0; end
+      endcase
+      bench.xfer_started = 0;
+      fork
+        begin
+          @(posedge pclk);
+          apb_transfer(addr, write, data, rdata, slverr, done);
+        end
+        begin
+          while (!bench.xfer_started)
+            @(posedge clk);
+          apb_reset(0.25 + k * clk_period);
+        end
+      join
+      apb_transfer(ADDR_CREDIT_INIT + 12'(4 * (k % NUM_CLASSES)), 0, 32'h0, rdata, slverr, done);
+      bench.check(done && rdata == 32'd16, $sformatf("CREDIT_INIT read after presetn %0d cycles into a transfer", k));
+      apb_check(ADDR_CTRL);
+      wait_cycles(20);
+    end
+    wait_cycles(100);
+  endtask
+
+  task automatic test_credit_init();
+    logic [31:0] rdata;
+    int          values [NUM_CLASSES];
+
+    // both resets low, presetn released, CREDIT_INIT written, rst_n released right after
+    repeat (4) @(posedge pclk);
+    #(DRIVE_SKEW);
+    presetn = 1'b1;
+    apb_check(ADDR_ID);
+    values = '{8, 6, 5, 4};
+    for (int c = 0; c < NUM_CLASSES; c++)
+      apb_write(ADDR_CREDIT_INIT + 12'(4 * c), 32'(values[c]));
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      apb_read(ADDR_CREDIT_COUNT + 12'(4 * (NUM_CLASSES * bench.urand(NUM_PORTS) + c)), rdata);
+      bench.check(rdata == 32'(values[c]), $sformatf("CREDIT_COUNT of class %0d reads %0d during rst_n after writing %0d",
+                                               c, rdata, values[c]));
+    end
+    apb_write(ADDR_CREDIT_INIT, 32'd7);
+    bench.rst_n_next = 1;
+    values[0] = 7;
+    credit_round(values);
+
+    // rst_n alone, new values written during it
+    values = '{3, 4, 7, 2};
+    reset_with_credit_init(values[0], values[1], values[2], values[3]);
+    credit_round(values);
+
+    // a later rst_n starts from the same values
+    core_reset(16);
+    wait_cycles(4);
+    credit_round(values);
+
+    // writes and reads during a long core reset complete
+    @(negedge clk);
+    bench.rst_n_next = 0;
+    apb_check(ADDR_CTRL);
+    apb_write(ADDR_WRR_WEIGHT, 32'h123);
+    apb_check(ADDR_WRR_WEIGHT);
+    apb_check(ADDR_STATUS);
+    apb_write(ADDR_CREDIT_INIT + 12'h4, 32'd16);
+    bench.rst_n_next = 1;
+    wait_cycles(100);
+  endtask
+
+  // With every credit withheld each output and class delivers exactly its CREDIT_INIT
+  task automatic credit_round(input int values [NUM_CLASSES]);
+    int shift;
+    shift = bench.urand(NUM_PORTS);
+    bench.credits(0, 0);
+    bench.traffic(GEN_BACKLOG, 0, 4'hf, 16'hffff, 4'hf);
+    for (int i = 0; i < NUM_PORTS; i++)
+      for (int v = 0; v < NUM_VCS; v++) begin
+        bench.vc_dest[NUM_VCS * i + v]  = (i + shift) % NUM_PORTS;
+        bench.vc_class[NUM_VCS * i + v] = v;
+      end
+    bench.clear_statistics();
+    wait_cycles(400);
+    bench.traffic_off();
+    wait_cycles(20);
+    for (int o = 0; o < NUM_PORTS; o++)
+      for (int c = 0; c < NUM_CLASSES; c++)
+        bench.check(bench.delivered_class[NUM_CLASSES * o + c] == values[c],
+              $sformatf("output %0d class %0d delivered %0d flits with no credit returned, CREDIT_INIT %0d",
+                        o, c, bench.delivered_class[NUM_CLASSES * o + c], values[c]));
+    apb_check(ADDR_CREDIT_COUNT + 12'(4 * bench.urand(OUTPUT_CLASSES)));
+    apb_check(ADDR_SKID_STATUS + 12'(4 * bench.urand(NUM_PORTS)));
+    drain();
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] rdata;
+    logic [31:0] data;
+    bit          slverr;
+    bit          done;
+    logic [11:0] unmapped [$];
+    repeat (4) @(posedge pclk);
+    #(DRIVE_SKEW);
+    presetn = 1'b1;
+
+    // reset values, with the core in reset and out of it
+    apb_read(ADDR_STATUS, rdata);
+    bench.check(rdata == 32'h1, $sformatf("STATUS reads 0x%0h during rst_n", rdata));
+    apb_check(ADDR_ID);
+    bench.rst_n_next = 1;
+    wait_cycles(10);
+    apb_check(ADDR_ID);
+    apb_check(ADDR_CTRL);
+    apb_read(ADDR_STATUS, rdata);
+    bench.check(rdata == 32'h0, $sformatf("STATUS reads 0x%0h out of reset", rdata));
+    for (int c = 0; c < NUM_CLASSES; c++)
+      apb_check(ADDR_CREDIT_INIT + 12'(4 * c));
+    for (int o = 0; o < NUM_PORTS; o++)
+      apb_check(ADDR_WRR_WEIGHT + 12'(4 * o));
+    for (int k = 0; k < OUTPUT_CLASSES; k++) begin
+      apb_read(ADDR_CREDIT_COUNT + 12'(4 * k), rdata);
+      bench.check(rdata == 32'd16, $sformatf("CREDIT_COUNT %0d reads %0d after reset", k, rdata));
+    end
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      apb_read(ADDR_SKID_STATUS + 12'(4 * o), rdata);
+      bench.check(rdata == 32'h0, $sformatf("SKID_STATUS[%0d] reads 0x%0h after reset", o, rdata));
+    end
+
+    // writes with every bit set, byte-address bits set
+    apb_write(ADDR_CTRL | 12'h3, 32'hffff_fffe);
+    apb_check(ADDR_CTRL);
+    apb_write(ADDR_CTRL | 12'h1, 32'hffff_ffff);
+    apb_check(ADDR_CTRL | 12'h2);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      apb_write(ADDR_CREDIT_INIT + 12'(4 * c) + 12'(bench.urand(4)), 32'(bench.rand64()) | 32'h1);
+      apb_check(ADDR_CREDIT_INIT + 12'(4 * c));
+    end
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      apb_write(ADDR_WRR_WEIGHT + 12'(4 * o) + 12'(bench.urand(4)), 32'(bench.rand64()));
+      apb_check(ADDR_WRR_WEIGHT + 12'(4 * o) + 12'(bench.urand(4)));
+    end
+
+    // pslverr: read-only and unmapped
+    apb_write(ADDR_ID, 32'h0);
+    apb_write(ADDR_STATUS, 32'h0);
+    apb_write(ADDR_CREDIT_COUNT + 12'h04, 32'h0);
+    apb_write(ADDR_CREDIT_COUNT + 12'hfc, 32'h0);
+    apb_write(ADDR_SKID_STATUS + 12'h3c, 32'h0);
+    unmapped = '{12'h00c, 12'h020, 12'h0fc, 12'h140, 12'h1fc, 12'h340, 12'h3fc, 12'h400, 12'h800, 12'hffc};
+    foreach (unmapped[n]) begin
+      apb_check(unmapped[n]);
+      apb_write(unmapped[n], 32'hffff_ffff);
+    end
+    apb_check(ADDR_ID);
+    apb_check(ADDR_CTRL);
+    for (int c = 0; c < NUM_CLASSES; c++)
+      apb_check(ADDR_CREDIT_INIT + 12'(4 * c));
+    for (int c = 0; c < NUM_CLASSES; c++)
+      apb_write(ADDR_CREDIT_INIT + 12'(4 * c), 32'd16);
+
+    // GRANT_EN cleared in bench.traffic: matched flits still leave
+    bench.traffic(GEN_RATE, 500, 4'hf, 16'hffff, 4'hf);
+    bench.credits(256, 1024);
+    wait_cycles(300);
+    for (int n = 0; n < 8; n++)
+      apb_check(ADDR_CREDIT_COUNT + 12'(4 * bench.urand(OUTPUT_CLASSES)));
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_cycles(5);
+    bench.clear_statistics();
+    bench.credits(1024, 1024);
+    wait_cycles(150);
+    bench.check(bench.grant_total == 0, $sformatf("%0d grants after GRANT_EN was cleared", bench.grant_total));
+    for (int k = 0; k < OUTPUT_CLASSES; k++)
+      bench.check(bench.expect_queue[k].size() == 0, $sformatf("output %0d class %0d still holds matched flits with GRANT_EN clear",
+                                                    k / 4, k % 4));
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_cycles(200);
+
+    // SKID_STATUS and CREDIT_COUNT with a parked flit
+    drain();
+    bench.drain_rate[NUM_CLASSES * 12 + 2] = 0;
+    @(negedge clk);
+    for (int n = 0; n < NUM_PORTS; n++)
+      bench.push_flit(n, 1, 12, 2);
+    bench.push_flit(0, 2, 12, 2);
+    bench.push_flit(1, 2, 12, 2);
+    wait_cycles(60);
+    apb_read(ADDR_SKID_STATUS + 12'(4 * 12), rdata);
+    bench.check(rdata == 32'h11, $sformatf("SKID_STATUS[12] reads 0x%0h with one parked flit", rdata));
+    apb_read(ADDR_CREDIT_COUNT + 12'(4 * (NUM_CLASSES * 12 + 2)), rdata);
+    bench.check(rdata == 32'h7f, $sformatf("CREDIT_COUNT[12][2] reads 0x%0h with one parked flit", rdata));
+  endtask
+
+  task automatic test_random();
+    power_on();
+    for (int phase = 0; phase < 8; phase++) begin
+      int mode;
+      int dest_mask;
+      drain();
+      for (int n = 0; n < 3; n++)
+        apb_write(ADDR_WRR_WEIGHT + 12'(4 * bench.urand(NUM_PORTS)), 32'(bench.urand(4096)));
+      wait_settled(100);
+      mode      = bench.urand(3);
+      dest_mask = (bench.urand(2) == 0) ? 'hffff : 1 + bench.urand(65535);
+      bench.traffic(mode == 0 ? GEN_BACKLOG : GEN_RATE, 50 + bench.urand(25 * $countones(dest_mask)),
+                    4'(1 + bench.urand(15)), 16'(dest_mask), 4'(1 + bench.urand(15)));
+      bench.credits(bench.urand(512), 1024);
+      wait_cycles(bench.urand(200));
+      case (bench.urand(4))
+        0: core_reset(16 + bench.urand(8));
+        1: apb_reset(real'(bench.urand(200)) / 10.0);
+        default: ;
+      endcase
+      for (int n = 0; n < 3; n++)
+        apb_check(ADDR_CREDIT_COUNT + 12'(4 * bench.urand(OUTPUT_CLASSES)));
+      wait_cycles(200 + bench.urand(300));
+    end
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    int    seed;
+    string name;
+    seed = 1;
+    if ($value$plusargs("test=%s", name))
+      bench.test_name = name;
+    void'($value$plusargs("seed=%d", seed));
+    bench.trace = $test$plusargs("trace");
+    bench.rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    $display("NOTE test %s seed %0d clk %0.3f ns, SKID_DEPTH %0d", bench.test_name, seed, clk_period, SKID_DEPTH);
+    #1;
+    case (bench.test_name)
+      "workload":    test_workload();
+      "starve":      test_starve();
+      "priority":    test_priority();
+      "vc_pair":     test_vc_pair();
+      "reset_core":  test_reset_core();
+      "reset_apb":   test_reset_apb();
+      "reset_both":  test_reset_both();
+      "reset_xfer":  test_reset_xfer();
+      "credit_init": test_credit_init();
+      "apb":         test_apb();
+      "random":      test_random();
+      default:       bench.fail($sformatf("unknown test %s", bench.test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
