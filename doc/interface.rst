@@ -457,6 +457,9 @@ Resets
   ``gnt_valid`` and ``gnt_vc`` low. The outputs are registers with a
   synchronous reset, so they fall at that edge and not with ``rst_n``
   itself. Flits in flight are dropped, on both sides of the core together.
+  The tiles have no reset, so commands already in their registers still act:
+  ``out_flit`` may change in the three cycles after ``rst_n`` falls while
+  ``out_valid`` stays low.
 * The core leaves reset by the third rising edge of ``clk`` after ``rst_n``
   rises. A head shown from the first cycle after the release on is taken
   when the core leaves reset, because heads are levels.
