@@ -131,3 +131,281 @@ Wrappers
   ``xbar_clock_buf`` (the point at which a phase clock is defined),
   ``xbar_sync`` (two flops) and ``xbar_reset_sync`` (asynchronous assertion,
   synchronous release). No other module instantiates a kit cell.
+
+Where the plan was changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The tracker registers the live bit, destination and class of each VC (448
+  flops for both halves), not the 1,024 decoded request bits. Registering
+  both would put the top level at about 3,500 scan flops, above the 3,200
+  that eight chains of 400 can hold. The request bits are decoded from the
+  registers at the start of the allocation cycle, beside the mask and the
+  class-allowed logic, which costs about one gate level.
+* The VC of a match is chosen by a round robin per input, not as the lowest
+  matching VC, so that two VCs of one input with the same output and class
+  are served in turn.
+* While the skid of an output is full, a class with one credit left is also
+  allowed when the output made no match of it in the cycle before, because
+  its count is then exact.
+* Every APB access except ``ID`` waits for the ``clk`` side, so a completed
+  write is in effect in the core.
+
+Clocks and resets
+-----------------
+
+In functional mode ``clk`` reaches the top's core domain and the tiles
+through four clock muxes, one per phase group (``u_clk_mux0`` for the top and
+``u_tile0``/``u_tile1``, up to ``u_clk_mux3`` for ``u_tile6``/``u_tile7``).
+``pclk`` reaches the APB registers through ``u_pclk_mux``. With ``test_mode``
+set, every mux selects its shift phase instead. The three input clocks are
+asynchronous to one another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 40
+
+   * - Crossing
+     - Scheme
+     - Where
+   * - ``rst_n`` into ``clk``
+     - reset synchroniser
+     - ``u_rst_sync``
+   * - ``rst_n`` into ``test_clk``
+     - reset synchroniser
+     - ``u_shift_clk_gen``
+   * - ``presetn`` into ``pclk`` and into ``clk``
+     - reset synchronisers
+     - ``u_apb_regs``
+   * - APB request to ``clk``, acknowledge to ``pclk``
+     - two-flop synchronisers
+     - ``u_apb_regs``
+   * - APB address, write data and read data
+     - held in registers while the other side samples them
+     - ``u_apb_regs``
+
+Every crossing is bounded in the constraints by ``set_max_delay
+-ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``.
+There are no clock groups. Only the reset synchronisers have an asynchronous
+clear. All other control flops reset synchronously, because the kit's scan
+flops have no reset pin.
+
+Test mode and scan
+------------------
+
+The shift-clock generator divides ``test_clk`` by four with a two-bit Johnson
+counter. Its outputs pass through clock buffers (``xbar_clock_buf``), where
+the constraints define ``shift_phase0`` to ``shift_phase3``. Phase 0 clocks
+the top and ``u_tile0``/``u_tile1``, and each later phase two more tiles, so
+the package sees a quarter of the shift current at each edge.
+
+``scan_en`` is sampled on phase 0 by a non-scan flop and retimed once on each
+later phase, so each group has a full shift period to distribute it, and a
+change takes effect in the order of the phases. Each output is forced low
+unless ``test_mode`` is set.
+
+Flops are swapped to the kit's scan flops after the floorplan and stitched
+by location after the first global placement. Chains stay inside their
+partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 40
+
+   * - Level
+     - Chains
+     - Flops
+     - Length
+   * - ``xbar_tile``
+     - 12
+     - 4,448
+     - 370 to 371
+   * - ``xbar_core``
+     - 8
+     - 2,576
+     - about 322 (stitch still open at the top)
+
+The non-scan flops are the two-flop reset synchronisers, the Johnson counter
+and the four ``scan_en`` retiming flops. They hold no state that a test needs
+to load.
+
+Floorplan
+---------
+
+The die is a strip between the two port-block rows. The eight tiles sit in
+one row, each spanning the strip's height, so each tile's north edge faces
+ports 0 to 7 and its south edge ports 8 to 15. The top has four channels:
+north and south along the whole length, a centre channel between
+``u_tile3`` and ``u_tile4``, and a west channel for the APB, clock and scan
+pins, the shift-clock generator and the clock muxes.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is sized from its synthesized cell area at 50% utilisation. At
+``SKID_DEPTH`` 2 synthesis gives 17,245 cells and 2,792.6 um2, so the core
+needs 5,585 um2. The tile is 320 rows (86.4 um) high to span the strip, which
+gives a width of 68.688 um with the row margins. Placement and repair then
+bring the tile to 22,315 instances and about 62% utilisation before the clock
+tree.
+
+Each bit is a column about 1.07 um wide under its pins. The north edge holds,
+for each bit from 0 to 63 and each port from 0 to 7, the input then the output
+pin, and the command pins of ports 0 to 7. The south edge mirrors this for
+ports 8 to 15 and also holds ``clk``, the scan pins and ``test_mode``. Pins are
+on M3 and M5, the vertical layers that the tile may use, and the placer keeps
+each bit's flops within about half a micron of their pins.
+
+Die outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 40
+
+   * - Item
+     - Size
+     - Derivation
+   * - Tile
+     - 68.688 x 86.4 um
+     - 50% of the core for the synthesized cells
+   * - West channel
+     - 11.52 um
+     - at most 12 um, on the 0.576 um grid of the M3, M5 and M7 pitches
+   * - Centre channel
+     - 11.952 um
+     - as above
+   * - North and south channels
+     - 11.88 um each
+     - as above, 44 rows
+   * - Die
+     - 575.586 x 110.16 um
+     - eight tiles with 0.432 um gaps and the channels
+   * - Aspect
+     - 5.23:1
+     - the tile's aspect sets it; 6:1 would need a tile of about 70 x 74 um
+
+The die pins of tile ``k``'s slice lie on its stretch of the edge, at the x
+of the tile pin they feed, so each wire runs straight through its port buffer
+into the tile. Control pins of ports 0 to 7 lie on the north edge near the
+centre, those of ports 8 to 15 on the south edge. Clocks, resets, APB, scan
+and ``test_mode`` enter on the west edge.
+
+Control placement
+~~~~~~~~~~~~~~~~~
+
+The allocator came to 2,297 um2 at synthesis (schedulers 1,136, acceptors
+1,145), four times the plan's figure. It cannot sit in the 1,033 um2 centre
+channel, whose ends would also need about 762 wires against 767 tracks. The
+control of ports 0 to 7 (tracker half, schedulers of outputs 0 to 7,
+acceptors of inputs 0 to 7, credit and flit-control halves) is therefore
+placed in the north channel on both sides of the centre, and that of ports 8
+to 15 in the south channel. Wires between the halves cross the strip on M7
+over ``u_tile3``, the centre channel and ``u_tile4``.
+
+Power
+-----
+
+Bumps at a 50 um pitch cover the strip, VDD and VSS alternating. The top's
+grid has M7 straps, which also join each tile's M6 power pins, and a mesh on
+M8 and M9 for power only. Each bump feeds its rail at points along the M9
+straps under its pad, and those points are the sources for the static IR
+analysis. A tile's grid has M1 and M2 rails and M5/M6 straps, with its power
+pins on M6.
+
+The drop limit of 3% at 1.25 times full load is shared as 0.6% inside a tile
+and 2.4% from the bumps to the tile pins, because the drops of the two levels
+add. The power workload runs at full load, and only the load-dependent part
+of the power grows with load, so 1.25 times the drop at full load bounds the
+drop at 1.25 times full load. The limits checked are therefore 0.48% in the
+tile and 1.92% at the top. In shift, each 2.5 ns window is charged with the
+switching of the phase that fires in it.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Sign-off is at SS, 0.63 V, 100 C with 5% OCV on cells and nets, 30 ps setup
+and 8 ps hold uncertainty, and hold also at FF. The allocation loop has about
+800 ps of logic and wire after the scan flop's clock-to-output (about 85 ps),
+setup, uncertainty and derates. The loop starts from registers only, runs the
+four class arbiters in parallel, picks the class last and computes every VC
+choice beside the arbitration, so that only a mux follows the accept.
+
+The tile's port budgets follow from the top's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 56
+
+   * - Tile port
+     - Outside
+     - Derivation
+   * - ``in_flit``, ``out_flit``
+     - 450 ps
+     - 400 ps outside the top, about 30 ps for the top's port buffer and
+       about 20 ps of clock skew between the top and the tile
+   * - ``ctl_*``
+     - 400 ps
+     - the top register's clock-to-output (about 85 ps), about 250 ps of wire
+       and repeaters to the far tiles and about 30 ps of skew, rounded up
+   * - ``scan_in``, ``scan_out``
+     - 4.5 ns
+     - 4.0 ns outside the top and about 0.5 ns for the run from the west edge
+       to the far tile
+   * - ``scan_en`` (capture)
+     - 5.0 ns
+     - the 10 ns from the top's retiming flop split evenly between the top's
+       tree and the tile's
+   * - flits and ``ctl_*`` (shift, capture)
+     - 8.0 ns
+     - launched and sampled on phase 0, with a tile up to 7.5 ns later
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Item
+     - Planned
+     - Measured
+     - Run
+   * - Tile instances, placed
+     - 28,000
+     - 22,315
+     - tile placement at ``SKID_DEPTH`` 2
+   * - Tile flops
+     - 
+     - 4,448
+     - tile synthesis
+   * - Top cells, synthesized
+     - 15,000
+     - 31,186
+     - top synthesis, tiles as black boxes
+   * - Top flops
+     - 
+     - 2,590
+     - top synthesis
+   * - Top port buffers
+     - 16,500
+     - 17,231
+     - top placement
+   * - SLVT share
+     - at most 28%
+     - tile 0.0%, top 22.2%
+     - placements
+
+Verification
+------------
+
+The interface specification defines allocation bit-exactly, so the testbench
+carries a cycle-accurate reference model and compares ``gnt_*`` and ``out_*``
+with it every cycle, beside a scoreboard of tagged flits and a credit ledger.
+The tile commands are internal to the top, and the bench does not reach
+inside the design, so they are checked through the flit slices that every
+tile delivers. The runs are listed in the README. The credit stop and skid
+rules are also model-checked (``make model``), and the netlists are checked by
+equivalence and by a four-state reset simulation.
