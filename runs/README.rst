@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that reached a layout stage. Slack is at SS with 5% OCV and
+30 ps setup uncertainty, hold at FF with 8 ps. Clocks are ideal before the
+clock tree. Area is the standard-cell area without fill and taps. The
+records beside this table give the cause and the fix for each run that
+decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 9 9 8 10 6 12
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - tile-place-1
+     - 399057b
+     - placement, depth 1
+     - +349.7
+     - 0
+     - +0.4
+     - not run
+     - not run
+     - 3,011.6
+   * - core-place-1
+     - 4517939
+     - placement and repair
+     - -298
+     - -121
+     - +1.6
+     - 326k tracks
+     - not run
+     - 3,670 (synthesis)
+
+Records
+-------
+
+* ``skid-depth.rst``: the first tile synthesis at both skid depths, which set
+  ``SKID_DEPTH``.
+* ``allocator-synthesis.rst``: the allocator's size and depth, and why the
+  request bits are not registered.
+* ``core-place-1.rst``: the first top placement and its channel study.
