@@ -11,6 +11,10 @@
     "rtl/xbar_shift_clk_gen.sv",
     "rtl/xbar_apb_regs.sv",
     "rtl/xbar_req_tracker.sv",
+    "rtl/xbar_rr_pick.sv",
+    "rtl/xbar_out_sched.sv",
+    "rtl/xbar_in_accept.sv",
+    "rtl/xbar_skid_ctrl.sv",
     "rtl/xbar_allocator.sv",
     "rtl/xbar_credit.sv",
     "rtl/xbar_flit_ctrl.sv",
