@@ -10,6 +10,10 @@ synthesize = $(SYNTH) tools/synth.tcl -top $(1) -rtl "$(2)" -sdc $(3) -out $(4) 
 PNR         := laypnr
 PNR_THREADS := 4
 
+# The router's tree builder trades skew for slack unless this option bounds
+# it. A block's configuration gives the bound in ps.
+export PNR_CTS_SKEW_OPTION := -max_skew
+
 # $(call pnr_script,SCRIPT) runs an OpenROAD Tcl script in the router.
 pnr_script = $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(1)
 
