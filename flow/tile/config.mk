@@ -18,6 +18,12 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# TIMING REPAIR
+# Every repair from the floorplan on keeps these margins. The hold margin
+# covers the few ps that hold inside a tile loses in flat timing at the top.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 10
+
 # FLOORPLAN
 # A tile spans the strip between the port rows, 320 rows high.
 export TILE_HEIGHT        = 86.4
@@ -28,6 +34,7 @@ export PRE_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/post_floorplan.tcl
 export TAPCELL_TCL        = $(TILE_FLOW_DIR)/tapcell.tcl
+export TILE_TAP_DISTANCE  = 25
 export PDN_TCL            = $(TILE_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
@@ -39,3 +46,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW_DIR)/post_global_place.tcl
 export SKIP_REPORT_METRICS    = 1
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# Port budgets follow the tree, so timing is repaired in the hook once the
+# constraints have been read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_CTS_MAX_SKEW      = 20
+export CTS_ARGS               = -repair_clock_nets \
+  $(if $(PNR_CTS_SKEW_OPTION),$(PNR_CTS_SKEW_OPTION) $(TILE_CTS_MAX_SKEW))
+export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/post_cts.tcl
+export TILE_FUNC_SDC          = $(PROJECT_DIR)/constraints/xbar_tile_func.sdc
+export TILE_SHIFT_SDC         = $(PROJECT_DIR)/constraints/xbar_tile_shift.sdc
+export TILE_CAPTURE_SDC       = $(PROJECT_DIR)/constraints/xbar_tile_capture.sdc
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/post_global_route.tcl
+export OR_SEED               = 1
+
+# FILL
+export POST_FILLCELL_TCL = $(TILE_FLOW_DIR)/post_fill.tcl
