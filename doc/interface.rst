@@ -130,9 +130,9 @@ Top-level ports
      - Scan enable. Has no effect unless ``test_mode`` is set.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 104 each
+     - 106 each
      - Scan chains. Chains ``12*k`` to ``12*k+11`` lie in ``u_tile<k>``,
-       chains 96 to 103 in the top level.
+       chains 96 to 105 in the top level.
 
 Tile ports
 ----------
@@ -419,9 +419,11 @@ cycle becomes the youngest entry.
 It follows that:
 
 * No flit leaves an output without a credit of its class.
-* A credited flit waits at most ``SKID_DEPTH`` cycles in the skid, so it
-  leaves the tile at most 2 + ``SKID_DEPTH`` cycles after it enters, counted
-  from the later of its arrival and the return of its credit.
+* A credited flit waits at most ``SKID_DEPTH`` cycles in the skid. A flit
+  that has its credit when it reaches the tile leaves at most 2 +
+  ``SKID_DEPTH`` cycles after it is on ``in_flit``. A flit that waits for its
+  credit leaves at most 4 + ``SKID_DEPTH`` cycles after its ``credit_return``
+  pulse, by the release rule above.
 * Flits of one class leave an output in the order of their matches. Across
   classes the order is free.
 * The skid never overflows: the number of occupied entries of an output
@@ -451,20 +453,23 @@ Resets
      - APB registers, both halves of the configuration crossing, and the
        core's copy of the configuration.
 
-* From the first rising edge of ``clk`` after ``rst_n`` falls until the
+* From the second rising edge of ``clk`` after ``rst_n`` falls until the
   core leaves reset, the core grants nothing, ignores ``req_*``, ``in_flit``
   and ``credit_return``, and drives ``out_valid``, ``out_class``,
   ``gnt_valid`` and ``gnt_vc`` low. The outputs are registers with a
-  synchronous reset, so they fall at that edge and not with ``rst_n``
-  itself. Flits in flight are dropped, on both sides of the core together.
+  synchronous reset behind a synchroniser that asserts at once, so they
+  fall at the first or the second edge, depending on where ``rst_n`` falls
+  in the cycle, and not with ``rst_n`` itself. Flits in flight are dropped, on both sides of the core together.
   The tiles have no reset, so commands already in their registers still act:
   ``out_flit`` may change in the three cycles after ``rst_n`` falls while
   ``out_valid`` stays low.
 * The core leaves reset by the third rising edge of ``clk`` after ``rst_n``
   rises. A head shown from the first cycle after the release on is taken
   when the core leaves reset, because heads are levels.
-* ``rst_n`` alone does not touch the configuration. A ``CREDIT_INIT`` written
-  while the core is in reset is the value that the counts start from.
+* ``rst_n`` alone does not touch the configuration. A ``CREDIT_INIT`` write
+  that completes (``apb_pready`` high) before ``rst_n`` rises is the value
+  that the counts start from. A write that completes later takes effect at
+  the next reset.
 * ``presetn`` alone returns the configuration to its reset values while
   traffic goes on. The counts keep their values, and new weights and
   ``GRANT_EN`` = 1 apply from the cycle in which the reset reaches the core.
@@ -571,7 +576,11 @@ after phase ``n-1``.
   at edge n+2, and phases 1, 2 and 3 follow at edges n+3, n+4 and n+5.
   ``rst_n`` must stay high through shift and capture.
 * ``scan_en`` is sampled by ``shift_phase0``, and reaches the flops of phases
-  1, 2 and 3 at their next rising edge after that, in that order.
+  1, 2 and 3 at their next rising edge after that, in that order. A value
+  sampled at phase-0 edge k therefore governs edge k+1 of every phase. From
+  ``rst_n`` until each phase first samples it, the retimed ``scan_en`` of
+  that phase is 0, so the first edge of every phase after the release is a
+  capture edge.
 * Each chain's ``scan_in`` is sampled, and its ``scan_out`` changes, on the
   phase that clocks the chain. The top-level chains use phase 0.
 * Capture uses the same clocks with ``scan_en`` low.
