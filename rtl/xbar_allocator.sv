@@ -2,7 +2,7 @@
 module xbar_allocator import xbar_pkg::*; (
   input  logic                                       clk,
   input  logic                                       core_rst_n,
-  input  logic [NUM_PORTS*NUM_PORTS*NUM_CLASSES-1:0] request,        // [(i*16 + o)*4 + c]
+  input  logic [NUM_PORTS*NUM_CLASSES*NUM_PORTS-1:0] request,        // registered, [(o*4 + c)*16 + i]
   input  logic [NUM_PORTS*NUM_VCS-1:0]               vc_live,
   input  logic [NUM_PORTS*NUM_VCS*PORT_BITS-1:0]     vc_dest,
   input  logic [NUM_PORTS*NUM_VCS*CLASS_BITS-1:0]    vc_class,
@@ -18,7 +18,6 @@ module xbar_allocator import xbar_pkg::*; (
   output logic [NUM_PORTS*CLASS_BITS-1:0]            match_class
 );
 
-  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0][NUM_PORTS-1:0] request_by_output;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]                  offer;           // [o][i]
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]                  offer_by_input;  // [i][o]
   logic [NUM_PORTS-1:0][NUM_CLASSES-1:0]                offer_class;     // [o], one-hot
@@ -29,16 +28,6 @@ module xbar_allocator import xbar_pkg::*; (
   logic [NUM_PORTS-1:0][VC_BITS-1:0]                    gnt_vc_reg;
 
   // REGROUPING
-  always_comb begin
-    for (int out_port = 0; out_port < NUM_PORTS; out_port++) begin
-      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-        for (int in_port = 0; in_port < NUM_PORTS; in_port++) begin
-          request_by_output[out_port][class_index][in_port] = request[(in_port*NUM_PORTS + out_port)*NUM_CLASSES + class_index];
-        end
-      end
-    end
-  end
-
   always_comb begin
     for (int out_port = 0; out_port < NUM_PORTS; out_port++) begin
       for (int in_port = 0; in_port < NUM_PORTS; in_port++) begin
@@ -54,7 +43,7 @@ module xbar_allocator import xbar_pkg::*; (
     xbar_out_sched u_sched (
       .clk          (clk),
       .core_rst_n   (core_rst_n),
-      .request      (request_by_output[out_port]),
+      .request      (request[out_port*NUM_CLASSES*NUM_PORTS +: NUM_CLASSES*NUM_PORTS]),
       .stop         (credit_stop[out_port*NUM_CLASSES +: NUM_CLASSES]),
       .low          (credit_low[out_port*NUM_CLASSES +: NUM_CLASSES]),
       .waiting_full (waiting_full[out_port]),

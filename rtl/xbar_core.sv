@@ -49,7 +49,7 @@ module xbar_core import xbar_pkg::*; (
   logic [NUM_PORTS*3*WEIGHT_BITS-1:0]     cfg_wrr_weight;
 
   // Requests and matches
-  logic [NUM_PORTS*NUM_PORTS*NUM_CLASSES-1:0] request;
+  logic [NUM_PORTS*NUM_CLASSES*NUM_PORTS-1:0] request;      // [(o*4 + c)*16 + i]
   logic [NUM_PORTS*NUM_VCS-1:0]               vc_live;
   logic [NUM_PORTS*NUM_VCS*PORT_BITS-1:0]     vc_dest;
   logic [NUM_PORTS*NUM_VCS*CLASS_BITS-1:0]    vc_class;
@@ -167,8 +167,7 @@ module xbar_core import xbar_pkg::*; (
     .gnt_vc     (gnt_vc[0 +: HALF_PORTS*VC_BITS]),
     .vc_live    (vc_live[0 +: HALF_PORTS*NUM_VCS]),
     .vc_dest    (vc_dest[0 +: HALF_PORTS*NUM_VCS*PORT_BITS]),
-    .vc_class   (vc_class[0 +: HALF_PORTS*NUM_VCS*CLASS_BITS]),
-    .request    (request[0 +: HALF_PORTS*NUM_PORTS*NUM_CLASSES])
+    .vc_class   (vc_class[0 +: HALF_PORTS*NUM_VCS*CLASS_BITS])
   );
 
   xbar_req_tracker u_tracker_south (
@@ -181,8 +180,34 @@ module xbar_core import xbar_pkg::*; (
     .gnt_vc     (gnt_vc[HALF_PORTS*VC_BITS +: HALF_PORTS*VC_BITS]),
     .vc_live    (vc_live[HALF_PORTS*NUM_VCS +: HALF_PORTS*NUM_VCS]),
     .vc_dest    (vc_dest[HALF_PORTS*NUM_VCS*PORT_BITS +: HALF_PORTS*NUM_VCS*PORT_BITS]),
-    .vc_class   (vc_class[HALF_PORTS*NUM_VCS*CLASS_BITS +: HALF_PORTS*NUM_VCS*CLASS_BITS]),
-    .request    (request[HALF_PORTS*NUM_PORTS*NUM_CLASSES +: HALF_PORTS*NUM_PORTS*NUM_CLASSES])
+    .vc_class   (vc_class[HALF_PORTS*NUM_VCS*CLASS_BITS +: HALF_PORTS*NUM_VCS*CLASS_BITS])
+  );
+
+  // REQUEST BANKS
+  xbar_req_bank #(
+    .FIRST_OUTPUT (0)
+  ) u_requests_north (
+    .clk        (core_clk),
+    .core_rst_n (core_rst_n),
+    .req_valid  (req_valid),
+    .req_dest   (req_dest),
+    .req_class  (req_class),
+    .gnt_valid  (gnt_valid),
+    .gnt_vc     (gnt_vc),
+    .request    (request[0 +: HALF_PORTS*NUM_CLASSES*NUM_PORTS])
+  );
+
+  xbar_req_bank #(
+    .FIRST_OUTPUT (HALF_PORTS)
+  ) u_requests_south (
+    .clk        (core_clk),
+    .core_rst_n (core_rst_n),
+    .req_valid  (req_valid),
+    .req_dest   (req_dest),
+    .req_class  (req_class),
+    .gnt_valid  (gnt_valid),
+    .gnt_vc     (gnt_vc),
+    .request    (request[HALF_PORTS*NUM_CLASSES*NUM_PORTS +: HALF_PORTS*NUM_CLASSES*NUM_PORTS])
   );
 
   // ALLOCATOR

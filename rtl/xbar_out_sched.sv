@@ -2,7 +2,7 @@
 module xbar_out_sched import xbar_pkg::*; (
   input  logic                                  clk,
   input  logic                                  core_rst_n,
-  input  logic [NUM_CLASSES-1:0][NUM_PORTS-1:0] request,        // by class, then input
+  input  logic [NUM_CLASSES-1:0][NUM_PORTS-1:0] request,        // registered, by class, then input
   input  logic [NUM_CLASSES-1:0]                stop,
   input  logic [NUM_CLASSES-1:0]                low,
   input  logic                                  waiting_full,

@@ -23,7 +23,7 @@ package xbar_pkg;
   localparam int WEIGHT_BITS = 4;
 
   localparam int TILE_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS  = 8;
+  localparam int TOP_SCAN_CHAINS  = 10;
   localparam int SCAN_CHAINS      = NUM_TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

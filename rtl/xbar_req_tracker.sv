@@ -1,4 +1,4 @@
-// VC head registers and request decode for one half of the inputs.
+// VC head registers of one half of the inputs, read by their acceptors.
 module xbar_req_tracker import xbar_pkg::*; #(
   localparam int HALF_PORTS = NUM_PORTS / 2
 ) (
@@ -11,8 +11,7 @@ module xbar_req_tracker import xbar_pkg::*; #(
   input  logic [HALF_PORTS*VC_BITS-1:0]                  gnt_vc,
   output logic [HALF_PORTS*NUM_VCS-1:0]                  vc_live,
   output logic [HALF_PORTS*NUM_VCS*PORT_BITS-1:0]        vc_dest,
-  output logic [HALF_PORTS*NUM_VCS*CLASS_BITS-1:0]       vc_class,
-  output logic [HALF_PORTS*NUM_PORTS*NUM_CLASSES-1:0]    request        // [(i*16 + o)*4 + c]
+  output logic [HALF_PORTS*NUM_VCS*CLASS_BITS-1:0]       vc_class
 );
 
   logic [HALF_PORTS*NUM_VCS-1:0] granted_before;       // granted in the previous cycle
@@ -41,26 +40,6 @@ module xbar_req_tracker import xbar_pkg::*; #(
   always_ff @(posedge clk) begin
     vc_dest <= req_dest;
     vc_class <= req_class;
-  end
-
-  // REQUEST DECODE
-  // Decoded from the registered heads in the allocation cycle. Registering the
-  // 1,024 decoded bits as well would not fit the top level's scan flop count.
-  always_comb begin
-    request = '0;
-    for (int port = 0; port < HALF_PORTS; port++) begin
-      for (int vc = 0; vc < NUM_VCS; vc++) begin
-        for (int out_port = 0; out_port < NUM_PORTS; out_port++) begin
-          for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-            if (vc_live[port*NUM_VCS + vc]
-                && (vc_dest[(port*NUM_VCS + vc)*PORT_BITS +: PORT_BITS] == PORT_BITS'(out_port))
-                && (vc_class[(port*NUM_VCS + vc)*CLASS_BITS +: CLASS_BITS] == CLASS_BITS'(class_index))) begin
-              request[(port*NUM_PORTS + out_port)*NUM_CLASSES + class_index] = 1'b1;
-            end
-          end
-        end
-      end
-    end
   end
 
 endmodule

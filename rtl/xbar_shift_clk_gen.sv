@@ -8,7 +8,11 @@ module xbar_shift_clk_gen (
   output logic [3:0] scan_en_phase
 );
 
+  // The counter takes this reset synchronously and the retiming flops as a
+  // clear. Both uses are intended.
+  /* verilator lint_off SYNCASYNCNET */
   logic       test_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [1:0] count;                 // Johnson count 00, 01, 11, 10
   logic [3:0] phase_source;
   logic [3:0] retime_source;
@@ -47,13 +51,18 @@ module xbar_shift_clk_gen (
   // SCAN ENABLE RETIMING
   // Each phase takes the enable from the phase before it, so a change reaches
   // the phases in order and each group has a whole shift period to spread it.
+  // The clear keeps every enable at 0 until its first phase edge after rst_n.
   assign retime_source = {scan_en_retimed[2:0], scan_en};
 
   for (genvar phase = 0; phase < 4; phase++) begin : g_retime
     logic retimed;
 
-    always_ff @(posedge shift_phase[phase]) begin
-      retimed <= retime_source[phase];
+    always_ff @(posedge shift_phase[phase] or negedge test_rst_n) begin
+      if (!test_rst_n) begin
+        retimed <= 1'b0;
+      end else begin
+        retimed <= retime_source[phase];
+      end
     end
 
     assign scan_en_retimed[phase] = retimed;
