@@ -22,7 +22,7 @@ UTILISATION_TOLERANCE_PCT = 2.0
 VERTICAL_PIN_LAYERS = {"M3", "M5", "M7"}
 LEVEL_TOP_LAYER = {"tile": "M6", "core": "M7"}
 TILE_SCAN_CHAINS = 12
-TOP_SCAN_CHAINS = 8
+TOP_SCAN_CHAINS = 10
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 WEST_PORTS = re.compile(r"^(clk|pclk|test_clk|rst_n|presetn|test_mode|apb_|scan_)")
 
