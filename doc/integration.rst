@@ -69,8 +69,8 @@ Test
 * The tester must hold ``rst_n`` high through shift and capture, and release
   it as a synchronous input to ``test_clk``, because the first phase-0 edge
   is counted from that release.
-* There are 104 chains: ``scan_in[12*k +: 12]`` and ``scan_out[12*k +: 12]``
-  for ``u_tile<k>``, on the tile's phase, and ``scan_in[96 +: 8]`` for the
+* There are 106 chains: ``scan_in[12*k +: 12]`` and ``scan_out[12*k +: 12]``
+  for ``u_tile<k>``, on the tile's phase, and ``scan_in[96 +: 10]`` for the
   top on phase 0. ``scan_en`` is timed against phase 0 only.
 
 Port timing

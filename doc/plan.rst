@@ -55,10 +55,12 @@ Cycle A is the allocation cycle. Every stage boundary below is a register.
      - Unit
      - Work
    * - A-1
-     - Request tracker
-     - Registers the VC heads beside the pins, decoded into request bits
-       per output, class and input, with the VC granted in the previous
-       cycle masked.
+     - Request banks, tracker
+     - The request banks decode the VC heads into request bits per output,
+       class and input and register them beside the schedulers of their
+       half, with the VC granted in the previous cycle masked. The tracker
+       registers each VC's live bit, destination and class for the VC
+       choice.
    * - A
      - Allocator
      - Four class arbiters per output in parallel, class choice, input
@@ -94,10 +96,15 @@ Crossbar tile (``xbar_tile``)
   bit, ``SKID_DEPTH`` skid entries and an output register, each behind its
   clock gate. The tile has no reset.
 
+Request banks (``xbar_req_bank``)
+  One bank per output half (``u_requests_north`` for outputs 0 to 7,
+  ``u_requests_south`` for 8 to 15). Each takes the heads of all sixteen
+  inputs and registers the 512 request bits of its outputs.
+
 Request tracker (``xbar_req_tracker``)
   One half beside the north pins (inputs 0 to 7) and one beside the south
-  pins (8 to 15). It registers the decoded request bits and the live bit,
-  destination and class of every VC.
+  pins (8 to 15). It registers the live bit, destination and class of every
+  VC, which the acceptors of its inputs read for the VC choice.
 
 Allocator (``xbar_allocator``)
   One scheduler per output and one acceptor per input, with round-robin
@@ -135,12 +142,15 @@ Wrappers
 Where the plan was changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The tracker registers the live bit, destination and class of each VC (448
-  flops for both halves), not the 1,024 decoded request bits. Registering
-  both would put the top level at about 3,500 scan flops, above the 3,200
-  that eight chains of 400 can hold. The request bits are decoded from the
-  registers at the start of the allocation cycle, beside the mask and the
-  class-allowed logic, which costs about one gate level.
+* The request bits are registered per output half, beside the schedulers
+  that read them, and the tracker keeps only the VC state for the VC
+  choice. A first version decoded the request bits from the tracker's
+  registers at the start of the allocation cycle to save 1,024 flops, but
+  the placed top showed that this put the decode and a strip crossing into
+  the loop. With the banks the top holds about 3,600 scan flops in ten
+  chains of about 360, within 10% of the tile's 371.
+* The outline and the scan chains follow the measured sizes, not the first
+  estimates, as the Floorplan and Test mode sections give.
 * The VC of a match is chosen by a round robin per input, not as the lowest
   matching VC, so that two VCs of one input with the same output and class
   are served in turn.
@@ -220,13 +230,16 @@ partition:
      - 4,448
      - 370 to 371
    * - ``xbar_core``
-     - 8
-     - 2,576
-     - about 322 (stitch still open at the top)
+     - 10
+     - 3,600
+     - about 360 (stitch still open at the top)
 
 The non-scan flops are the two-flop reset synchronisers, the Johnson counter
 and the four ``scan_en`` retiming flops. They hold no state that a test needs
-to load.
+to load. The retiming flops clear with the test-clock reset, so every phase
+sees ``scan_en`` low until it first samples it. All 106 chains shift together
+and the longest sets the load time, so the top's chains are kept within 10%
+of the tile's.
 
 Floorplan
 ---------
