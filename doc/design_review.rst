@@ -158,7 +158,86 @@ Second round
      - Bench run ``reset_config``.
    * - R2-4
      - With the whole allocator in the centre channel, each end of the
-       channel carries about 664 wires against 770 raw tracks.
+       channel carries about 664 wires against 770 raw tracks. The measured
+       allocator (2,297 um2) is also twice the channel's area.
      - major
-     - To be settled on the placed top.
-     - Global route of the top.
+     - The control of ports 0 to 7 sits in the north channel around the
+       centre and that of ports 8 to 15 in the south channel, crossing the
+       strip on M7 over the two central tiles.
+     - Top placement and global route (``runs/core-place-1.rst``); still
+       open, see R3-1.
+
+Review of the changed plan
+--------------------------
+
+The plan was reviewed again after the changes listed in the implementation
+plan (Where the plan was changed), by a reviewer who read only the
+requirements, the plan and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Input 9 wins output 2: the loop ran from the south tracker's
+       registers through a decode, across the strip to the north
+       scheduler, back to the south acceptor and across again to the
+       pointers, with no budget for the crossings.
+     - major
+     - The request bits are registered beside their schedulers, which
+       removes the decode and one crossing from the loop. A placed budget
+       of the remaining crossings is still open.
+     - Top placement; open in ``signoff/pending``.
+   * - R3-2
+     - Tile chains of 371 flops and top chains of 322 differ by 13%.
+     - major
+     - Ten top chains of about 360.
+     - Floorplan check on the stitched top.
+   * - R3-3
+     - The ``scan_en`` retiming flops had no reset, so the first edge of
+       every phase after reset used an unknown ``scan_en``.
+     - major
+     - The retiming flops clear with the test-clock reset, and the
+       specification states the one-edge lag.
+     - Four-state simulation of the generator; test-mode bench.
+   * - R3-4
+     - The strip was 5.23:1 against about 6:1.
+     - major
+     - A tile of 296 rows (79.92 um) at the same utilisation gives about
+       6:1.
+     - Floorplan check of the top.
+   * - R3-5
+     - With two waiting flits credited in one cycle, the younger left at
+       t+6, beyond a bound of 2 + ``SKID_DEPTH`` counted from its credit.
+     - minor
+     - The bound is counted from ``in_flit`` for a credited flit and is 4
+       + ``SKID_DEPTH`` after the credit pulse for a waiting one.
+     - Bench release-bound assertion.
+   * - R3-6
+     - The reset synchroniser asserts at once, so outputs may fall one
+       edge later than the specification promised.
+     - minor
+     - The specification allows the first or the second edge.
+     - Bench reset runs.
+   * - R3-7
+     - A ``CREDIT_INIT`` write completing at the reset release had no
+       stated outcome.
+     - minor
+     - A write counts if it completes before ``rst_n`` rises.
+     - Bench run ``credit_init``.
+   * - R3-8
+     - The plan still described the old tracker in two places.
+     - minor
+     - Rewritten.
+     - 
+   * - R3-9
+     - Capture from the top (phase 0) to tiles 2 and 3 has 2.5 ns, and the
+       phase trees have no target for their insertion delays.
+     - minor
+     - Open: capture timing at the top has not been run on a clock tree.
+     - Top capture timing; open in ``signoff/pending``.
