@@ -39,6 +39,16 @@ decided something.
      - not run
      - 3,670 (synthesis)
 
+   * - tile-signoff-1
+     - b375779
+     - routed, filled, GDS
+     - +281
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,814.6
+
 Records
 -------
 
@@ -47,3 +57,4 @@ Records
 * ``allocator-synthesis.rst``: the allocator's size and depth, and why the
   request bits are not registered.
 * ``core-place-1.rst``: the first top placement and its channel study.
+* ``tile-signoff-1.rst``: the first whole sign-off of the routed tile.
