@@ -38,7 +38,6 @@ decided something.
      - 326k tracks
      - not run
      - 3,670 (synthesis)
-
    * - tile-signoff-1
      - b375779
      - routed, filled, GDS
@@ -55,6 +54,6 @@ Records
 * ``skid-depth.rst``: the first tile synthesis at both skid depths, which set
   ``SKID_DEPTH``.
 * ``allocator-synthesis.rst``: the allocator's size and depth, and why the
-  request bits are not registered.
+  request bits were first left unregistered.
 * ``core-place-1.rst``: the first top placement and its channel study.
 * ``tile-signoff-1.rst``: the first whole sign-off of the routed tile.
