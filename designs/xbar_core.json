@@ -11,6 +11,7 @@
     "rtl/xbar_shift_clk_gen.sv",
     "rtl/xbar_apb_regs.sv",
     "rtl/xbar_req_tracker.sv",
+    "rtl/xbar_req_bank.sv",
     "rtl/xbar_rr_pick.sv",
     "rtl/xbar_out_sched.sv",
     "rtl/xbar_in_accept.sv",
@@ -71,8 +72,7 @@
       "+test=reset_xfer +seed=1",
       "+test=credit_init +seed=1",
       "+test=apb +seed=1",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

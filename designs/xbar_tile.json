@@ -24,6 +24,7 @@
       "rtl/xbar_shift_clk_gen.sv",
       "rtl/xbar_apb_regs.sv",
       "rtl/xbar_req_tracker.sv",
+      "rtl/xbar_req_bank.sv",
       "rtl/xbar_rr_pick.sv",
       "rtl/xbar_out_sched.sv",
       "rtl/xbar_in_accept.sv",

@@ -25,12 +25,14 @@ to_ns = "power_to_ns"
 
 # TILES
 # The tile is hardened once and placed eight times. Its RTL is among the
-# design's files, so it is simulated as RTL.
+# design's files, so it is simulated as RTL. The tile flow writes slow and
+# fast views only, so the typical corner reads the tile by its slow view,
+# which makes it slower there than it is.
 [[macro]]
 name = "xbar_tile"
 lef = "build/xbar_tile/views/xbar_tile.lef"
 gds = "build/xbar_tile/final/xbar_tile.gds"
-lib = { slow = "build/xbar_tile/views/xbar_tile_slow.lib", fast = "build/xbar_tile/views/xbar_tile_fast.lib" }
+lib = { slow = "build/xbar_tile/views/xbar_tile_slow.lib", typical = "build/xbar_tile/views/xbar_tile_slow.lib", fast = "build/xbar_tile/views/xbar_tile_fast.lib" }
 model = ["rtl/xbar_tile.sv"]
 
 # PORTS OUTSIDE THEIR OWN MODE
@@ -97,3 +99,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops are swapped to scan flops after the floorplan and stitched by location after global placement, so the synthesized netlist has no chains; in functional mode scan_en is held low."
+
+# TEST-MODE BENCH
+[[extra_bench]]
+top = "xbar_core_tb_test"
+files = ["tb/xbar_test_mode_tb.sv"]
+plusargs = ["+test=test_mode"]

@@ -144,6 +144,8 @@ package xbar_bench_pkg;
     bit queue_check         = 0;
     int log_input           = -1;
     int grant_log [$];
+    int input_log [NUM_PORTS][$];                  // granted VCs since clear_statistics
+    int output_log [NUM_PORTS][$];                 // delivered classes since clear_statistics
     int rst_fall_cycle      = -100;
     bit hold_check          = 0;
     bit previous_rst_low    = 0;
@@ -489,6 +491,7 @@ package xbar_bench_pkg;
         grant_total++;
         if (i == log_input)
           grant_log.push_back(v);
+        input_log[i].push_back(v);
         if (record.cls == 0 && control_wait_check) begin
           int wait_cycles;
           wait_cycles = record.match_cycle - ((head_since[head] > control_wait_from) ? head_since[head] : control_wait_from);
@@ -538,6 +541,7 @@ package xbar_bench_pkg;
       delivered_total++;
       delivered_all++;
       delivered_class[key]++;
+      output_log[o].push_back(c);
       buffer_fill[key]++;
       check(buffer_fill[key] <= capacity[c],
             $sformatf("output %0d class %0d buffer overflows (%0d places): flit without credit", o, c, capacity[c]));
@@ -894,6 +898,17 @@ package xbar_bench_pkg;
         delivered_class[k] = 0;
       for (int h = 0; h < HEADS; h++)
         granted_head[h] = 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        input_log[p].delete();
+        output_log[p].delete();
+      end
+    endfunction
+
+    function int queued_heads();
+      int n = 0;
+      for (int h = 0; h < HEADS; h++)
+        n += vc_queue[h].size();
+      return n;
     endfunction
 
     function int delivered(int o, int c);

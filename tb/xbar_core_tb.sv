@@ -37,9 +37,18 @@ module xbar_core_tb;
     end
   end
 
+  // POWER-UP RESET
+  // Both resets fall just after time zero, so the reset synchronisers clear
+  // on an edge whatever state the flops power up in.
+  initial begin
+    #0.05;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
+
   // DUT
-  logic                              rst_n         = 1'b0;
-  logic                              presetn       = 1'b0;
+  logic                              rst_n         = 1'b1;
+  logic                              presetn       = 1'b1;
   logic                              test_mode     = 1'b0;
   logic                              scan_en       = 1'b0;
   logic [SCAN_CHAINS-1:0]            scan_in       = '0;
@@ -288,6 +297,17 @@ module xbar_core_tb;
     end
   endtask
 
+  task automatic wait_granted(input int limit);
+    int waited;
+    waited = 0;
+    while (bench.queued_heads() > 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    bench.check(bench.queued_heads() == 0, $sformatf("%0d heads still waiting for a grant after %0d cycles",
+                                                     bench.queued_heads(), limit));
+  endtask
+
   task automatic finish_run();
     drain();
     check_counts_restored(2);
@@ -396,6 +416,81 @@ module xbar_core_tb;
     bench.traffic(GEN_RATE, 400, 4'hf, 16'hfff7, 4'hf);
     bench.credits(32, 512);
     wait_cycles(800);
+
+    drain();
+    reset_with_credit_init(2, 2, 2, 2);
+    for (int held = 0; held < NUM_CLASSES; held++)
+      for (int first = 0; first < NUM_PORTS; first += 5)
+        skid_rules(first, held, held % 2);
+  endtask
+
+  // Outputs first to first+4, each fed by three inputs of its own, with two credits of every class and none returned.
+  // The third flit of a class in a row is matched without credit while the skid has room, so classes held+1 and
+  // held+2 park in entries 0 and 1 and fill it. The third flit of class held must then wait for its credit.
+  // Entry 0 is freed, class held+3 parks there behind entry 1, and both credits count in the same cycle (order 0)
+  // or the younger one's a cycle earlier (order 1).
+  task automatic skid_rules(input int first, input int held, input int order);
+    int outputs [$];
+    int parked [3];
+    int left;
+    for (int o = first; o < first + 5 && o < NUM_PORTS; o++)
+      outputs.push_back(o);
+    parked = '{(held + 1) % NUM_CLASSES, (held + 2) % NUM_CLASSES, (held + 3) % NUM_CLASSES};
+    bench.clear_statistics();
+    foreach (outputs[k])
+      for (int c = 0; c < NUM_CLASSES; c++)
+        bench.drain_rate[NUM_CLASSES * outputs[k] + c] = 0;
+
+    for (int step = 0; step < 4; step++) begin
+      int c;
+      c = (step == 2) ? held : parked[(step == 3) ? 2 : step];
+      if (step == 3) begin
+        // entry 0 freed
+        foreach (outputs[k])
+          bench.drain_rate[NUM_CLASSES * outputs[k] + parked[0]] = 1024;
+        wait_cycles(20);
+        foreach (outputs[k])
+          bench.check(bench.expected_flits(outputs[k], parked[0]) == 0,
+                      $sformatf("output %0d: parked class-%0d flit not released", outputs[k], parked[0]));
+      end
+      @(negedge clk);
+      foreach (outputs[k])
+        for (int n = 0; n < 3; n++)
+          bench.push_flit(3 * k + n, c, outputs[k], c);
+      wait_cycles(20);
+      foreach (outputs[k]) begin
+        left = 0;
+        for (int n = 0; n < 3; n++)
+          left += bench.vc_queue[NUM_VCS * (3 * k + n) + c].size();
+        if (step == 2)
+          bench.check(left == 1 && bench.delivered(outputs[k], c) == 2 && bench.expected_flits(outputs[k], c) == 0,
+                      $sformatf("output %0d with a full skid: %0d class-%0d flits delivered, %0d matched without credit, %0d heads left",
+                                outputs[k], bench.delivered(outputs[k], c), c, bench.expected_flits(outputs[k], c), left));
+        else
+          bench.check(left == 0 && bench.delivered(outputs[k], c) == 2 && bench.expected_flits(outputs[k], c) == 1,
+                      $sformatf("output %0d class %0d: %0d delivered, %0d parked, expected 2 and 1", outputs[k], c,
+                                bench.delivered(outputs[k], c), bench.expected_flits(outputs[k], c)));
+      end
+    end
+
+    // credits of both parked flits
+    @(negedge clk);
+    bench.clear_statistics();
+    foreach (outputs[k])
+      bench.drain_rate[NUM_CLASSES * outputs[k] + parked[2]] = 1024;
+    if (order == 1)
+      @(negedge clk);
+    foreach (outputs[k])
+      bench.drain_rate[NUM_CLASSES * outputs[k] + parked[1]] = 1024;
+    wait_cycles(20);
+    foreach (outputs[k])
+      bench.check(bench.output_log[outputs[k]].size() == 2
+                  && bench.output_log[outputs[k]][0] == ((order == 0) ? parked[1] : parked[2])
+                  && bench.output_log[outputs[k]][1] == ((order == 0) ? parked[2] : parked[1]),
+                  $sformatf("output %0d: parked flits left in the wrong order (%0d flits, first of class %0d)", outputs[k],
+                            bench.output_log[outputs[k]].size(),
+                            bench.output_log[outputs[k]].size() > 0 ? bench.output_log[outputs[k]][0] : -1));
+    drain();
   endtask
 
   task automatic test_priority();
@@ -454,6 +549,17 @@ module xbar_core_tb;
             $sformatf("class %0d took %0d of %0d matches at output 7, weights 0x003", c,
                       bench.delivered_class[NUM_CLASSES * 7 + c], total));
 
+    // weight 15 keeps a data class for 16 matches against the other two. Output 11 serves class 2 only
+    // when classes 1 and 3 have no eligible request, so its heads collect there and its runs stay short.
+    apb_write(ADDR_WRR_WEIGHT + 12'(4 * 4), 32'hfff);
+    apb_write(ADDR_WRR_WEIGHT + 12'(4 * 11), 32'hf0f);
+    bench.traffic(GEN_BACKLOG, 0, 4'hf, 16'h0810, 4'he);
+    wait_cycles(100);
+    bench.clear_statistics();
+    wait_cycles(600);
+    wrr_runs(4, 16, 16);
+    wrr_runs(11, 16, 0);
+
     // random weights under random bench.traffic, changed while it runs
     bench.traffic(GEN_RATE, 700, 4'hf, 16'hffff, 4'hf);
     bench.credits(256, 1024);
@@ -464,10 +570,61 @@ module xbar_core_tb;
     end
   endtask
 
+  // Runs of one class at an output: none longer than a turn, and at least min_full of exactly one turn
+  task automatic wrr_runs(input int o, input int turn, input int min_full);
+    int run_length;
+    int full_runs;
+    int longest;
+    run_length = 0;
+    full_runs  = 0;
+    longest    = 0;
+    foreach (bench.output_log[o][n]) begin
+      run_length++;
+      if (n + 1 == bench.output_log[o].size() || bench.output_log[o][n + 1] != bench.output_log[o][n]) begin
+        if (run_length > longest)
+          longest = run_length;
+        if (run_length == turn)
+          full_runs++;
+        run_length = 0;
+      end
+    end
+    $display("NOTE output %0d: %0d flits, %0d runs of %0d, longest run %0d", o, bench.output_log[o].size(), full_runs, turn, longest);
+    bench.check(longest <= turn, $sformatf("output %0d kept one data class for %0d matches, turn %0d", o, longest, turn));
+    bench.check(full_runs >= min_full, $sformatf("output %0d made only %0d full turns of %0d matches", o, full_runs, turn));
+  endtask
+
+  // Every input, VC and output: a lone head, then four equal heads that follow the VC pointer
+  task automatic vc_sweep();
+    for (int v = 0; v < NUM_VCS; v++)
+      for (int shift = 0; shift < NUM_PORTS; shift++) begin
+        @(negedge clk);
+        bench.clear_statistics();
+        for (int i = 0; i < NUM_PORTS; i++)
+          bench.push_flit(i, v, (i + shift) % NUM_PORTS, (v + shift) % NUM_CLASSES);
+        wait_granted(20);
+        for (int i = 0; i < NUM_PORTS; i++)
+          bench.check(bench.input_log[i].size() == 1 && bench.input_log[i][0] == v,
+                      $sformatf("input %0d: lone head on VC %0d for output %0d not granted on its VC", i, v, (i + shift) % NUM_PORTS));
+
+        @(negedge clk);
+        bench.clear_statistics();
+        for (int i = 0; i < NUM_PORTS; i++)
+          for (int w = 0; w < NUM_VCS; w++)
+            bench.push_flit(i, w, (i + shift + 5) % NUM_PORTS, 1);
+        wait_granted(40);
+        for (int i = 0; i < NUM_PORTS; i++)
+          bench.check(bench.input_log[i].size() == NUM_VCS && bench.input_log[i][0] == (v + 1) % NUM_VCS,
+                      $sformatf("input %0d: first of four equal heads granted on VC %0d after a grant on VC %0d",
+                                i, bench.input_log[i].size() > 0 ? bench.input_log[i][0] : -1, v));
+      end
+    drain();
+  endtask
+
   task automatic test_vc_pair();
     int alternations;
     int counts [NUM_VCS];
     power_on();
+    vc_sweep();
 
     // input 0 VC0 and VC1 against inputs 1 and 2, all for output 5 class 1
     bench.traffic(GEN_BACKLOG, 0, 4'h3, 16'h0020, 4'h2);

@@ -1,0 +1,338 @@
+`timescale 1ns/1ps
+
+module xbar_core_tb_test;
+
+  import xbar_pkg::*;
+
+  localparam int  HEADS          = NUM_PORTS * NUM_VCS;
+  localparam real DRIVE_SKEW     = 0.1;
+  localparam real TEST_PERIOD    = 2.5;
+  localparam real TEST_FIRST     = 0.7;              // first rising edge of test_clk
+  localparam real PCLK_PERIOD    = 10.0;
+  localparam real WATCHDOG_NS    = 20_000.0;
+  localparam int  TRANSFER_LIMIT = 40;               // core cycles for one flit on every port
+
+  // CLOCKS
+  // clk and pclk keep running in test mode, where the shift phases must replace them.
+  real  clk_period = 1.0;
+  logic clk        = 1'b0;
+  logic pclk       = 1'b0;
+  logic test_clk   = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      pclk = ~pclk;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #(TEST_FIRST);
+    forever begin
+      test_clk = ~test_clk;
+      #(TEST_PERIOD / 2.0);
+    end
+  end
+
+  // POWER-UP RESET
+  // Both resets fall just after time zero, so the reset synchronisers clear
+  // on an edge whatever state the flops power up in.
+  initial begin
+    #0.05;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
+
+  // DUT
+  logic                              rst_n         = 1'b1;
+  logic                              presetn       = 1'b1;
+  logic                              test_mode     = 1'b0;
+  logic                              scan_en       = 1'b0;
+  logic [SCAN_CHAINS-1:0]            scan_in       = '0;
+  logic [NUM_PORTS*FLIT_BITS-1:0]    in_flit       = '0;
+  logic [HEADS-1:0]                  req_valid     = '0;
+  logic [HEADS*PORT_BITS-1:0]        req_dest      = '0;
+  logic [HEADS*CLASS_BITS-1:0]       req_class     = '0;
+  logic [NUM_PORTS*NUM_CLASSES-1:0]  credit_return = '0;
+  wire  [31:0]                       apb_prdata;
+  wire                               apb_pready;
+  wire                               apb_pslverr;
+  wire  [NUM_PORTS*FLIT_BITS-1:0]    out_flit;
+  wire  [NUM_PORTS-1:0]              out_valid;
+  wire  [NUM_PORTS*CLASS_BITS-1:0]   out_class;
+  wire  [NUM_PORTS-1:0]              gnt_valid;
+  wire  [NUM_PORTS*VC_BITS-1:0]      gnt_vc;
+  wire  [SCAN_CHAINS-1:0]            scan_out;
+
+  xbar_core dut (
+    .clk           (clk),
+    .pclk          (pclk),
+    .test_clk      (test_clk),
+    .rst_n         (rst_n),
+    .presetn       (presetn),
+    .test_mode     (test_mode),
+    .in_flit       (in_flit),
+    .out_flit      (out_flit),
+    .out_valid     (out_valid),
+    .out_class     (out_class),
+    .req_valid     (req_valid),
+    .req_dest      (req_dest),
+    .req_class     (req_class),
+    .gnt_valid     (gnt_valid),
+    .gnt_vc        (gnt_vc),
+    .credit_return (credit_return),
+    .apb_psel      (1'b0),
+    .apb_penable   (1'b0),
+    .apb_pwrite    (1'b0),
+    .apb_paddr     (12'h0),
+    .apb_pwdata    (32'h0),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RESULTS
+  int    fail_count    = 0;
+  string first_failure = "";
+
+  function automatic void fail(string message);
+    fail_count++;
+    if (fail_count == 1)
+      first_failure = $sformatf("%0t: %s", $realtime, message);
+    if (fail_count <= 30)
+      $display("ERROR %0t: %s", $realtime, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL watchdog expired at %0t", $realtime);
+    $fatal(1, "watchdog");
+  end
+
+  // TEST_CLK EDGES
+  // Edge j rises at TEST_FIRST + j * TEST_PERIOD. After rst_n rises before edge release_edge,
+  // shift phase p rises at edges release_edge + 2 + p + 4m.
+  int release_edge = -1000;
+
+  function automatic int edge_at(real t);
+    return int'((t - TEST_FIRST) / TEST_PERIOD);
+  endfunction
+
+  function automatic bit on_edge(real t);
+    real offset;
+    offset = t - (TEST_FIRST + edge_at(t) * TEST_PERIOD);
+    return offset > -0.001 && offset < 0.001;
+  endfunction
+
+  function automatic int phase_of_edge(int test_edge);
+    return ((test_edge - release_edge - 2) % 4 + 4) % 4;
+  endfunction
+
+  // TILE SLICES
+  // Tile k holds bits 64k to 64k+63 of every output port and runs on shift phase k/2.
+  function automatic logic [NUM_PORTS*SLICE_BITS-1:0] slice_of(logic [NUM_PORTS*FLIT_BITS-1:0] flits, int tile);
+    logic [NUM_PORTS*SLICE_BITS-1:0] slice;
+    for (int p = 0; p < NUM_PORTS; p++)
+      slice[SLICE_BITS*p +: SLICE_BITS] = flits[FLIT_BITS*p + SLICE_BITS*tile +: SLICE_BITS];
+    return slice;
+  endfunction
+
+  bit  watch_slices = 0;
+  int  slice_changes [NUM_TILES];
+  real slice_last [NUM_TILES];
+
+  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_watch
+    wire [NUM_PORTS*SLICE_BITS-1:0] slice = slice_of(out_flit, tile);
+
+    always @(slice) begin
+      if (watch_slices) begin
+        int test_edge;
+        slice_changes[tile]++;
+        slice_last[tile] = $realtime;
+        test_edge = edge_at($realtime);
+        if (!on_edge($realtime))
+          fail($sformatf("out_flit slice of tile %0d changed between test_clk edges", tile));
+        else if (test_edge < release_edge + 2 || phase_of_edge(test_edge) != tile / 2)
+          fail($sformatf("out_flit slice of tile %0d changed at test_clk edge %0d, a phase %0d edge, not on shift_phase%0d",
+                         tile, test_edge - release_edge, phase_of_edge(test_edge), tile / 2));
+      end
+    end
+  end
+
+  function automatic void clear_changes();
+    for (int k = 0; k < NUM_TILES; k++) begin
+      slice_changes[k] = 0;
+      slice_last[k]    = 0.0;
+    end
+  endfunction
+
+  // PATTERNS
+  function automatic logic [FLIT_BITS-1:0] pattern(int in_port);
+    logic [FLIT_BITS-1:0] value;
+    for (int w = 0; w < FLIT_BITS / 32; w++)
+      value[32*w +: 32] = 32'h9e37_79b9 * (w + 1) ^ (32'(in_port) << 24) ^ 32'(w);
+    return value;
+  endfunction
+
+  function automatic int route(int in_port);
+    return (in_port + 3) % NUM_PORTS;
+  endfunction
+
+  // CORE EDGES
+  // In functional mode the core runs on clk; in test mode on shift_phase0, rebuilt here from test_clk.
+  task automatic core_edge();
+    if (!test_mode)
+      @(posedge clk);
+    else begin
+      @(posedge test_clk);
+      while (edge_at($realtime) < release_edge + 2 || phase_of_edge(edge_at($realtime)) != 0)
+        @(posedge test_clk);
+    end
+    #(DRIVE_SKEW);
+  endtask
+
+  // One head on VC 0 of every input; the flit is on in_flit all the time, so its sampling cycle needs no tracking
+  task automatic transfer_all();
+    bit delivered [NUM_PORTS];
+    bit granted [NUM_PORTS];
+    int cycles;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      delivered[i] = 0;
+      granted[i]   = 0;
+      in_flit[FLIT_BITS*i +: FLIT_BITS]        = pattern(i);
+      req_dest[PORT_BITS*NUM_VCS*i +: PORT_BITS] = PORT_BITS'(route(i));
+      req_class[CLASS_BITS*NUM_VCS*i +: CLASS_BITS] = '0;
+      req_valid[NUM_VCS*i] = 1'b1;
+    end
+    cycles = 0;
+    while (cycles < TRANSFER_LIMIT) begin
+      core_edge();
+      cycles++;
+      for (int i = 0; i < NUM_PORTS; i++)
+        if (granted[i])
+          req_valid[NUM_VCS*i] = 1'b0;
+      for (int i = 0; i < NUM_PORTS; i++)
+        if (gnt_valid[i]) begin
+          check(!granted[i] && gnt_vc[VC_BITS*i +: VC_BITS] == 0, $sformatf("input %0d granted twice or on another VC", i));
+          granted[i] = 1;
+        end
+      for (int o = 0; o < NUM_PORTS; o++)
+        if (out_valid[o]) begin
+          int source;
+          source = (o - 3 + NUM_PORTS) % NUM_PORTS;
+          check(!delivered[o], $sformatf("output %0d delivered twice", o));
+          check(out_class[CLASS_BITS*o +: CLASS_BITS] == 0, $sformatf("output %0d delivered class %0d", o, out_class[CLASS_BITS*o +: CLASS_BITS]));
+          check(out_flit[FLIT_BITS*o +: FLIT_BITS] == pattern(source),
+                $sformatf("output %0d delivered a flit that differs from input %0d's", o, source));
+          delivered[o] = 1;
+        end
+    end
+    for (int o = 0; o < NUM_PORTS; o++)
+      check(delivered[o], $sformatf("output %0d delivered nothing in %0d core cycles", o, TRANSFER_LIMIT));
+  endtask
+
+  function automatic void check_slices(logic [NUM_PORTS*FLIT_BITS-1:0] expected, string when);
+    for (int k = 0; k < NUM_TILES; k++)
+      check(slice_of(out_flit, k) == slice_of(expected, k), $sformatf("out_flit slice of tile %0d is wrong %s", k, when));
+  endfunction
+
+  // Each slice changes exactly once, at test_clk edge first_edge + tile/2
+  function automatic void check_first_changes(int first_edge, string when);
+    for (int k = 0; k < NUM_TILES; k++) begin
+      check(slice_changes[k] == 1, $sformatf("out_flit slice of tile %0d changed %0d times %s", k, slice_changes[k], when));
+      check(slice_changes[k] == 0 || edge_at(slice_last[k]) == first_edge + k / 2,
+            $sformatf("out_flit slice of tile %0d changed at test_clk edge %0d %s, expected edge %0d", k,
+                      edge_at(slice_last[k]) - release_edge, when, first_edge + k / 2 - release_edge));
+    end
+  endfunction
+
+  logic [NUM_PORTS*FLIT_BITS-1:0] expected_flits;
+
+  // SEQUENCE
+  initial begin
+    int sample_edge;
+    clear_changes();
+    for (int o = 0; o < NUM_PORTS; o++)
+      expected_flits[FLIT_BITS*o +: FLIT_BITS] = pattern((o - 3 + NUM_PORTS) % NUM_PORTS);
+
+    // functional mode: a flit through every port leaves a known value in every output register
+    repeat (4) @(posedge pclk);
+    #(DRIVE_SKEW);
+    presetn = 1'b1;
+    repeat (20) @(posedge clk);
+    #(DRIVE_SKEW);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+    transfer_all();
+    check_slices(expected_flits, "after the functional transfer");
+
+    // test mode entered in reset, scan_en high before the release
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    repeat (8) @(posedge test_clk);
+    #(DRIVE_SKEW);
+    check_slices(expected_flits, "in reset in test mode");
+    @(posedge test_clk);
+    #(DRIVE_SKEW);
+    rst_n        = 1'b1;
+    release_edge = edge_at($realtime) + 1;
+    watch_slices = 1;
+
+    // Phase 0 samples scan_en at its first edge (n+2), every gate is open from the next edge of its own phase on,
+    // and the idle crossbar loads zero: tile k must clear at edge n+6+k/2.
+    repeat (16) @(posedge test_clk);
+    #(DRIVE_SKEW);
+    check_first_changes(release_edge + 6, "after rst_n rose with scan_en high");
+    check_slices('0, "with scan_en high and an idle crossbar");
+
+    // capture: scan_en low, a flit through every port on the shift phases
+    clear_changes();
+    core_edge();
+    scan_en = 1'b0;
+    repeat (4) core_edge();
+    transfer_all();
+    check_slices(expected_flits, "after the transfer in test mode");
+    for (int k = 0; k < NUM_TILES; k++)
+      check(slice_changes[k] >= 1, $sformatf("out_flit slice of tile %0d never loaded in test mode", k));
+    repeat (8) core_edge();
+    check_slices(expected_flits, "while out_valid is low in test mode");
+
+    // scan_en raised between edges: phase 0 samples it at edge e, tile k clears at edge e+4+k/2
+    clear_changes();
+    @(posedge test_clk);
+    #(TEST_PERIOD / 2.0);
+    scan_en     = 1'b1;
+    sample_edge = edge_at($realtime) + 1;
+    while (phase_of_edge(sample_edge) != 0)
+      sample_edge++;
+    repeat (16) @(posedge test_clk);
+    #(DRIVE_SKEW);
+    check_first_changes(sample_edge + 4, "after scan_en rose");
+    check_slices('0, "with scan_en high and an idle crossbar");
+
+    if (fail_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first at %s", fail_count, first_failure);
+    $finish;
+  end
+
+endmodule
