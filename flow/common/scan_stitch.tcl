@@ -7,6 +7,7 @@ if {![info exists ::scan_balance_pct]} { set ::scan_balance_pct 10 }
 if {![info exists ::scan_axis]} { set ::scan_axis x }                      ;# chains are stripes across this axis
 if {![info exists ::scan_not_last]} { set ::scan_not_last {} }             ;# patterns of flops that end no chain
 if {![info exists ::scan_port_buffer]} { set ::scan_port_buffer BUFx2_ASAP7_75t_R }
+if {![info exists ::scan_chain_first]} { set ::scan_chain_first 0 }        ;# port bit of the first chain
 foreach name {scan_chain_count scan_chain_file} {
   if {![info exists ::$name]} { utl::error FLW 910 "scan stitch: set ::$name first" }
 }
@@ -97,7 +98,7 @@ set across [expr {3 - $along}]
 set flops [lsort -integer -index $along [lsort -integer -index $across $flops]]
 
 set ports {}
-for {set chain 0} {$chain < $count} {incr chain} {
+for {set chain $::scan_chain_first} {$chain < $::scan_chain_first + $count} {incr chain} {
   set place [scan_port_place $block [scan_port $block $::scan_in_port $chain]]
   set position [expr {[llength $place] ? [lindex $place [expr {$along - 1}]] : $chain}]
   lappend ports [list $chain $position]

@@ -49,8 +49,11 @@ export BUMP_PAD_UM          = 16.0
 export POWER_SOURCES_FILE   = $(CORE_BUILD)/power_sources.toml
 
 # PLACEMENT
+# The loop region is sized for the loop's synthesized cells at LOOP_DENSITY,
+# so that the cells that repair adds still leave room for the loop's wires.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CORE_FLOW_DIR)regions.tcl
-export CONTROL_DENSITY        = 0.65
+export LOOP_DENSITY           = 0.68
+export CONTROL_DENSITY        = 0.60
 export DONT_BUFFER_PORTS      = 1
 export PRE_GLOBAL_PLACE_TCL   = $(CORE_FLOW_DIR)port_buffers.tcl
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
@@ -58,10 +61,13 @@ export PORT_BUFFER_ROWS       = 6
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(CORE_FLOW_DIR)stitch.tcl
+export SCAN_CHAINS_FILE       = $(CORE_BUILD)/scan_chains.json
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL     = $(CORE_FLOW_DIR)fastroute.tcl
 
 export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN   = 0.02

@@ -4,11 +4,12 @@ CORE_RESULTS  := $(CORE_BUILD)/orfs/results/asap7/xbar_core/base
 CORE_NETLIST  := $(CORE_BUILD)/synth/xbar_core.v
 CORE_SDC_FILES := constraints/xbar_core_func.sdc constraints/xbar_core_shift.sdc constraints/xbar_core_capture.sdc
 
-# Tile views: the tile's abstract once it is built, else a placeholder of
-# the planned outline.
-TILE_LEF      ?= $(firstword $(wildcard $(BUILD)/xbar_tile/xbar_tile.lef) $(CORE_BUILD)/placeholder/xbar_tile.lef)
-TILE_LIB_SLOW ?= $(firstword $(wildcard $(BUILD)/xbar_tile/xbar_tile_slow.lib) $(CORE_BUILD)/placeholder/xbar_tile_slow.lib)
-TILE_LIB_FAST ?= $(firstword $(wildcard $(BUILD)/xbar_tile/xbar_tile_fast.lib) $(CORE_BUILD)/placeholder/xbar_tile_fast.lib)
+# The tile's abstract and timing views are targets of the tile flow, so a
+# clean checkout builds the tile first. A copy made elsewhere can be given on
+# the command line.
+TILE_LEF      ?= $(TILE_VIEWS)/xbar_tile.lef
+TILE_LIB_SLOW ?= $(TILE_VIEWS)/xbar_tile_slow.lib
+TILE_LIB_FAST ?= $(TILE_VIEWS)/xbar_tile_fast.lib
 
 CORE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/core/config.mk \
   WORK_HOME=$(ROOT)/$(CORE_BUILD)/orfs \
@@ -20,8 +21,13 @@ CORE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/core/config.mk \
 
 CORE_FLOORPLAN_INPUTS := flow/core/config.mk flow/core/geometry.tcl flow/core/floorplan.tcl \
   flow/core/macros.tcl flow/core/pins.tcl flow/core/taps.tcl flow/core/pdn.tcl flow/core/bumps.tcl \
-  flow/core/scan.tcl flow/common/scan_swap.tcl $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(CORE_SDC_FILES)
-CORE_PLACE_INPUTS := flow/core/regions.tcl flow/core/port_buffers.tcl
+  flow/core/fastroute.tcl flow/core/scan.tcl flow/common/scan_swap.tcl $(CORE_SDC_FILES)
+CORE_TILE_VIEWS := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+CORE_PLACE_INPUTS := flow/core/regions.tcl flow/core/port_buffers.tcl flow/core/stitch.tcl flow/common/scan_stitch.tcl \
+  flow/core/repair.tcl
+# The platform's barred cells and the flops without a scan twin. Scan flops
+# stay free, so that repair can size them.
+CORE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*
 CORE_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach file,AO_$(vt)_$(1)_nldm_211120.lib.gz \
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   SEQ_$(vt)_$(1)_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(file)))
@@ -40,7 +46,8 @@ $(CORE_NETLIST): $(call content_stamp,xbar_core-synth,$(RTL_FILES) constraints/x
 # and only the steps from the database on are run.
 core-floorplan: $(CORE_BUILD)/floorplan.odb
 
-$(CORE_BUILD)/floorplan.odb: $(CORE_NETLIST) $(call content_stamp,xbar_core-floorplan,$(CORE_FLOORPLAN_INPUTS))
+$(CORE_BUILD)/floorplan.odb: $(CORE_NETLIST) $(CORE_TILE_VIEWS) \
+  $(call content_stamp,xbar_core-floorplan,$(CORE_FLOORPLAN_INPUTS) $(CORE_TILE_VIEWS))
 	mkdir -p $(CORE_RESULTS)
 	cp $(CORE_NETLIST) $(CORE_RESULTS)/1_2_yosys.v
 	cp constraints/xbar_core_func.sdc $(CORE_RESULTS)/1_2_yosys.sdc
@@ -49,20 +56,31 @@ $(CORE_BUILD)/floorplan.odb: $(CORE_NETLIST) $(call content_stamp,xbar_core-floo
 	DB=$(ROOT)/$@ DEF=$(ROOT)/$(CORE_BUILD)/floorplan.def $(call pnr_script,flow/core/write_def.tcl)
 
 # PLACEMENT
-# Global and detailed placement, then the flow's timing repair on the placed
-# cells.
+# Global placement, scan stitch and detailed placement in the flow, then
+# timing repair on the placed cells in a session of our own. The flow's own
+# repair step reads the design without the platform's barred cells, and on
+# this top it took its whole repair back, even with those cells barred,
+# where the same repair in a session of our own keeps it. A global route of
+# the placed cells gives the congestion that placement is judged by.
 core-place: $(CORE_BUILD)/placed.odb
 
 $(CORE_BUILD)/placed.odb: $(CORE_BUILD)/floorplan.odb $(call content_stamp,xbar_core-place,$(CORE_PLACE_INPUTS))
-	$(CORE_FLOW) do-place do-3_6_place_repair_timing
-	cp $(CORE_RESULTS)/3_6_place_repair_timing.odb $@
+	$(CORE_FLOW) do-place
+	mkdir -p $(CORE_BUILD)/reports
+	DB_IN=$(ROOT)/$(CORE_RESULTS)/3_place.odb DB_OUT=$(ROOT)/$@ SDC=$(ROOT)/constraints/xbar_core_func.sdc \
+	  SLOW_LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
+	  FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" \
+	  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl DONT_USE_CELLS="$(CORE_DONT_USE)" \
+	  $(call pnr_script,flow/core/repair.tcl) > $(CORE_BUILD)/reports/repair.log
 	DB=$(ROOT)/$@ DEF=$(ROOT)/$(CORE_BUILD)/placed.def $(call pnr_script,flow/core/write_def.tcl)
 	DEF=$(ROOT)/$(CORE_BUILD)/placed.def IMAGE=$(ROOT)/$(CORE_BUILD)/placed.png IMAGE_RESOLUTION=0.25 \
 	  LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(TILE_LEF))" \
 	  $(VIEWER) flow/core/picture.tcl
-	mkdir -p $(CORE_BUILD)/reports
 	DB=$(ROOT)/$@ SDC=$(ROOT)/constraints/xbar_core_func.sdc REPORT_DIR=$(ROOT)/$(CORE_BUILD)/reports \
 	  SLOW_LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
 	  FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" \
 	  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	  $(call pnr_script,flow/core/report_timing.tcl) > $(CORE_BUILD)/reports/placed_timing.log
+	DB=$(ROOT)/$@ REPORT_DIR=$(ROOT)/$(CORE_BUILD)/reports FASTROUTE_TCL=$(ROOT)/flow/core/fastroute.tcl \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  $(call pnr_script,flow/core/route_check.tcl) > $(CORE_BUILD)/reports/placed_route.log

@@ -59,8 +59,13 @@ foreach bterm [$block getBTerms] {
 puts "Placed [dict size $straight] flit pins over their tile pins"
 
 # CONTROL PINS OVER THE CENTRE CHANNEL
-# Ports 0-7 on the north edge, 8-15 on the south, each port's pins together
-# and the ports in order from west to east, centred on the centre channel.
+# Ports 0-7 on the north edge, 8-15 on the south, in one row centred on the
+# centre channel. The VC heads and grants, which serve the tracker and
+# acceptors in the loop region below, take the east part of the row, each
+# port's pins together and the ports in order from west to east. Credits,
+# out_valid and out_class serve the credit counters and flit control at the
+# west end of the loop region, so they take the west part of the row and
+# their wires leave westwards without passing under the VC head pins.
 set per_port {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -71,17 +76,21 @@ foreach bterm [$block getBTerms] {
   set bits [dict create req_valid 4 req_dest 16 req_class 8 gnt_valid 1 gnt_vc 2 \
     credit_return 4 out_valid 1 out_class 2]
   set port [expr { $index / [dict get $bits $bus] }]
-  dict lappend per_port $port $name
+  set kind [expr { [regexp {^(req_|gnt_)} $bus] ? "loop" : "unit" }]
+  dict lappend per_port "$kind $port" $name
 }
 
 set tile3 [[$block findInst u_tile3] getBBox]
 set tile4 [[$block findInst u_tile4] getBBox]
 set centre_x [expr { ([$tile3 xMax] + [$tile4 xMin]) / 2 }]
 foreach side {north south} first {0 8} {
-  set names {}
+  set unit_names {}
+  set loop_names {}
   for { set port $first } { $port < $first + 8 } { incr port } {
-    lappend names {*}[lsort -dictionary [dict get $per_port $port]]
+    lappend unit_names {*}[lsort -dictionary [dict get $per_port "unit $port"]]
+    lappend loop_names {*}[lsort -dictionary [dict get $per_port "loop $port"]]
   }
+  set names [concat $unit_names $loop_names]
 
   # Alternate pins go to each layer, each row of pins centred on the channel.
   set layer_count [llength $::env(CONTROL_PIN_LAYERS)]

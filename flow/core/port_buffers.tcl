@@ -150,3 +150,70 @@ foreach side {north south} {
   }
   puts "Fixed [llength $wanted] port buffers in the [llength $ys] $side rows, at most [expr { $moved / double([$block getDbUnitsPerMicron]) }] um from their pins"
 }
+
+# WEST EDGE PORT BUFFERS
+# The buffers of the APB, scan, clock and reset pins are fixed in the west
+# channel beside their pins, so that each drives or takes its long wire
+# itself and never the pin's. Left to the placer, the scan output buffers
+# sat beside the tiles and drove 400 um of wire to their pins. Each buffer
+# goes to the row of its pin, or the nearest row with room, from the edge
+# inwards.
+set west_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMax] <= [$tile0 xMin] } {
+    dict set west_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set cursor {}
+set blocked {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [$inst isFixed] && ![$inst isBlock] && [dict exists $west_rows [$box yMin]] && [$box xMin] < [$tile0 xMin] } {
+    dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+dict for {y span} $west_rows {
+  dict set cursor $y [lindex $span 0]
+}
+set placed 0
+set farthest 0
+foreach entry [lsort -integer -index 2 $served] {
+  lassign $entry inst x y
+  if { $x > [$tile0 xMin] || [$inst isFixed] } {
+    continue
+  }
+  set pin_y $y
+  set best ""
+  dict for {row_y span} $west_rows {
+    lassign $span low high orient
+    set candidate [dict get $cursor $row_y]
+    if { [dict exists $blocked $row_y] } {
+      foreach block_span [lsort -integer -index 0 [dict get $blocked $row_y]] {
+        lassign $block_span block_low block_high
+        if { $candidate < $block_high && $candidate + $width > $block_low } {
+          set candidate [expr { ($block_high + $site_width - 1) / $site_width * $site_width }]
+        }
+      }
+    }
+    if { $candidate + $width > $high } {
+      continue
+    }
+    set cost [expr { abs($row_y + $row_height / 2 - $pin_y) + ($candidate - $low) }]
+    if { $best == "" || $cost < [lindex $best 0] } {
+      set best [list $cost $row_y $candidate $orient]
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 942 "No room left for port buffer [$inst getName] in the west channel."
+  }
+  lassign $best cost row_y candidate orient
+  $inst setOrient $orient
+  $inst setLocation $candidate $row_y
+  $inst setPlacementStatus FIRM
+  dict set cursor $row_y [expr { $candidate + $width }]
+  set farthest [expr { max($farthest, $cost) }]
+  incr placed
+}
+puts "Fixed $placed port buffers in the west channel, at most [expr { $farthest / double([$block getDbUnitsPerMicron]) }] um from their pins"

@@ -4,58 +4,263 @@ set core [$block getCoreArea]
 set tile3 [[$block findInst u_tile3] getBBox]
 set tile4 [[$block findInst u_tile4] getBBox]
 set centre_x [expr { ([$tile3 xMax] + [$tile4 xMin]) / 2 }]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
 
-# CONTROL REGION
-# The tracker, credit counters and flit control of each side, the
-# allocator's schedulers and accept logic and the logic between them share
-# one region: a stretch of the north and of the south channel, centred on the
-# centre channel. The flops of these units are found by their names.
-# Synthesis leaves the logic between flops unnamed (_123_), and unless it is
-# held the placer spreads it over the whole length of both channels. The
-# placer then puts ports 0-7 north and 8-15 south, next to their pins, and
-# the signals between the halves cross the strip over u_tile3 and u_tile4.
-set members {}
-foreach inst [$block getInsts] {
-  if { [$inst isBlock] || [$inst isFixed] } {
-    continue
-  }
-  set name [$inst getName]
-  if { [regexp {^u_(tracker|credit|flit_ctrl)_(north|south)\.} $name]
-       || [regexp {^u_allocator\.} $name] || [regexp {^_\d+_$} $name] } {
-    lappend members $inst
-  }
+proc plain_name { inst } {
+  return [string map {\\ ""} [$inst getName]]
 }
-if { ![llength $members] } {
-  utl::error FLW 931 "No control cells were found."
+
+proc is_register { inst } {
+  set master [[$inst getMaster] getName]
+  return [expr { [string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master] }]
 }
-set area 0
-foreach inst $members {
+
+proc cell_area { inst } {
   set master [$inst getMaster]
-  set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
+  return [expr { double([$master getWidth]) * [$master getHeight] }]
 }
 
-set region [odb::dbRegion_create $block control]
+# Walks back from the data pins of the given registers through logic that
+# has no name of its own, up to registers, ports and tiles. Returns the
+# logic cells and the registers where the walk stopped.
+proc fan_in_cone { registers } {
+  set logic {}
+  set starts {}
+  set stack {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} && [$iterm getNet] != "NULL" } {
+        lappend stack [$iterm getNet]
+      }
+    }
+  }
+  set seen {}
+  while { [llength $stack] } {
+    set net [lindex $stack end]
+    set stack [lreplace $stack end end]
+    if { [dict exists $seen $net] } {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set driver [$iterm getInst]
+      if { [$driver isBlock] || [$driver isFixed] || [dict exists $logic $driver] } {
+        continue
+      }
+      if { [is_register $driver] } {
+        dict set starts $driver 1
+        continue
+      }
+      dict set logic $driver 1
+      foreach input [$driver getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+          lappend stack [$input getNet]
+        }
+      }
+    }
+  }
+  return [list [dict keys $logic] [dict keys $starts]]
+}
+
+# ALLOCATION LOOP
+# The schedulers and acceptors, the logic in front of their registers, and
+# the registers that this logic reads from the tracker (VC heads), the
+# credit counters (stop and low) and the skid control (waiting count). The
+# configuration registers are read too but hold still, so they stay with
+# the APB registers.
+set loop_registers {}
+foreach inst [$block getInsts] {
+  if { [string match u_allocator.* [plain_name $inst]] && [is_register $inst] } {
+    lappend loop_registers $inst
+  }
+}
+lassign [fan_in_cone $loop_registers] loop_logic loop_starts
+set loop_members [concat $loop_registers $loop_logic]
+set loop_start_patterns {u_tracker_*.vc_* u_credit_*.credit_stop* u_credit_*.credit_low* u_flit_ctrl_*.u_skid_ctrl.waiting*}
+foreach inst $loop_starts {
+  set name [regsub -all {\[\d+\]} [plain_name $inst] ""]
+  foreach pattern $loop_start_patterns {
+    if { [string match [regsub -all {\[\d+\]} $pattern ""] $name] } {
+      lappend loop_members $inst
+      break
+    }
+  }
+}
+set taken {}
+foreach inst $loop_members {
+  dict set taken $inst loop
+}
+
+# UNITS OF EACH HALF
+# The credit counters and flit control of ports 0-7 and of ports 8-15, with
+# the logic in front of their registers that the loop does not hold. Logic
+# that feeds both halves is left to the placer.
+set half_members {north {} south {}}
+foreach side {north south} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if { [regexp "^u_(credit|flit_ctrl)_$side\\." [plain_name $inst]] && [is_register $inst] && ![dict exists $taken $inst] } {
+      lappend registers $inst
+    }
+  }
+  lassign [fan_in_cone $registers] logic starts
+  set members $registers
+  foreach inst $logic {
+    if { ![dict exists $taken $inst] } {
+      lappend members $inst
+    }
+  }
+  dict set half_members $side $members
+}
+set shared {}
+foreach inst [dict get $half_members north] {
+  dict set shared $inst 1
+}
+set overlap {}
+foreach inst [dict get $half_members south] {
+  if { [dict exists $shared $inst] } {
+    dict set overlap $inst 1
+  }
+}
+foreach side {north south} {
+  set members {}
+  foreach inst [dict get $half_members $side] {
+    if { ![dict exists $overlap $inst] } {
+      lappend members $inst
+      dict set taken $inst $side
+    }
+  }
+  dict set half_members $side $members
+}
+
+proc total_area { members } {
+  set area 0.0
+  foreach inst $members {
+    set area [expr { $area + [cell_area $inst] }]
+  }
+  return $area
+}
+
+# APB REGISTERS
+# The APB registers, the core's copy of the configuration and the read
+# logic in front of them. The read path gathers the configuration copies and
+# the snapshots in one core period, so the copies stay with the read logic
+# rather than beside the schedulers that read them, which take a full cycle
+# for it.
+set apb_registers {}
+foreach inst [$block getInsts] {
+  if { [string match u_apb_regs.* [plain_name $inst]] && [is_register $inst] && ![dict exists $taken $inst] } {
+    lappend apb_registers $inst
+  }
+}
+lassign [fan_in_cone $apb_registers] logic starts
+set apb_members $apb_registers
+foreach inst $logic {
+  if { ![dict exists $taken $inst] } {
+    lappend apb_members $inst
+    dict set taken $inst apb
+  }
+}
+
+# ROW SPANS
+# Free rows of the north and south channels lie between the tile halo and
+# the port buffer rows at the edge. The centre channel's rows lie between
+# u_tile3 and u_tile4.
+set north_y0 [expr { [$tile3 yMax] + $row_height }]
+set north_y1 [expr { [$core yMax] - $::env(PORT_BUFFER_ROWS) * $row_height }]
+set south_y0 [expr { [$core yMin] + $::env(PORT_BUFFER_ROWS) * $row_height }]
+set south_y1 [expr { [$tile3 yMin] - $row_height }]
+set band [expr { $north_y1 - $north_y0 }]
+set centre_box {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMin] >= [$tile3 xMax] && [$box xMax] <= [$tile4 xMin] } {
+    if { $centre_box == "" } {
+      set centre_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $centre_box x0 y0 x1 y1
+    set centre_box [list [expr { min($x0, [$box xMin]) }] [expr { min($y0, [$box yMin]) }] \
+      [expr { max($x1, [$box xMax]) }] [expr { max($y1, [$box yMax]) }]]
+  }
+}
+if { $centre_box == "" } {
+  utl::error FLW 932 "The centre channel has no rows."
+}
+lassign $centre_box centre_x0 centre_y0 centre_x1 centre_y1
+set centre_area [expr { double($centre_x1 - $centre_x0) * ($centre_y1 - $centre_y0) }]
+
+# LOOP REGION
+# The centre channel and a stretch of the north and south channels on both
+# sides of it, one region, so that the placer sets the loop's cells where
+# their wires are shortest. Scheduler logic reads both trackers and goes to
+# the centre channel, where the strip is crossed on every vertical layer
+# instead of M7 alone.
+set loop_area [total_area $loop_members]
+set wanted [expr { $loop_area / $::env(LOOP_DENSITY) }]
+set half_length [expr { max(0.0, ($wanted - $centre_area) / (2.0 * $band)) / 2 }]
+set loop_x0 [expr { int(($centre_x - $half_length) / $site_width) * $site_width }]
+set loop_x1 [expr { int(($centre_x + $half_length + $site_width - 1) / $site_width) * $site_width }]
+# The regions hold their members in and let other cells in, so that repair
+# can put its buffers and resized cells where the wires need them.
+set region [odb::dbRegion_create $block loop]
 $region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region control]
-foreach inst $members {
+odb::dbBox_create $region $loop_x0 $north_y0 $loop_x1 $north_y1
+odb::dbBox_create $region $centre_x0 $centre_y0 $centre_x1 $centre_y1
+odb::dbBox_create $region $loop_x0 $south_y0 $loop_x1 $south_y1
+set group [odb::dbGroup_create $region loop]
+foreach inst $loop_members {
   $group addInst $inst
 }
+set region_area [expr { $centre_area + 2.0 * ($loop_x1 - $loop_x0) * $band }]
+puts [format "Loop region: %d cells, %.1f um2, in %.1f um2 (%.0f%%): the centre channel and x %.2f to %.2f um of the north and south channels" \
+  [llength $loop_members] [expr { $loop_area / $dbu / $dbu }] [expr { $region_area / $dbu / $dbu }] \
+  [expr { 100 * $loop_area / $region_area }] [expr { $loop_x0 / double($dbu) }] [expr { $loop_x1 / double($dbu) }]]
 
-# Each stretch takes half the cells at CONTROL_DENSITY.
-foreach side {north south} {
-  if { $side == "north" } {
-    set y0 [expr { [$tile3 yMax] + $row_height }]
-    set y1 [$core yMax]
-  } else {
-    set y0 [$core yMin]
-    set y1 [expr { [$tile3 yMin] - $row_height }]
+# HALF REGIONS
+# Each half's credit counters and flit control take a stretch of their own
+# channel at the west end of the loop region, and so keep off the loop's rows
+# and tracks. They talk to the loop only through registers. The west end is
+# taken because the APB read path gathers the credit and skid snapshots of
+# all outputs in one core period (a bound by set_max_delay), and the APB
+# registers sit west of them, near their pins.
+foreach side {north south} y0 [list $north_y0 $south_y0] y1 [list $north_y1 $south_y1] {
+  set members [dict get $half_members $side]
+  set area [total_area $members]
+  set length [expr { $area / $::env(CONTROL_DENSITY) / $band }]
+  set length [expr { int(($length + $site_width - 1) / $site_width) * $site_width }]
+  set region [odb::dbRegion_create $block $side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr { $loop_x0 - $length }] $y0 $loop_x0 $y1
+  dict set flank_length $side $length
+  set group [odb::dbGroup_create $region $side]
+  foreach inst $members {
+    $group addInst $inst
   }
-  set length [expr { $area / 2 / $::env(CONTROL_DENSITY) / ($y1 - $y0) }]
-  set x0 [expr { int($centre_x - $length / 2) }]
-  set x1 [expr { int($centre_x + $length / 2) }]
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  puts [format "Control region, $side: %.2f to %.2f um, %.2f um high" \
-    [expr { $x0 / double($dbu) }] [expr { $x1 / double($dbu) }] [expr { ($y1 - $y0) / double($dbu) }]]
+  puts [format "Control region, $side: %d cells, %.1f um2, at x %.2f to %.2f um" \
+    [llength $members] [expr { $area / $dbu / $dbu }] \
+    [expr { ($loop_x0 - $length) / double($dbu) }] [expr { $loop_x0 / double($dbu) }]]
 }
-puts [format "Control region: %d cells, %.1f um2" [llength $members] [expr { $area / $dbu / $dbu }]]
+
+# APB REGION
+# West of the half regions, in both channels, because the snapshots come
+# from both halves.
+set area [total_area $apb_members]
+set length [expr { $area / $::env(CONTROL_DENSITY) / $band / 2 }]
+set length [expr { int(($length + $site_width - 1) / $site_width) * $site_width }]
+set apb_x1 [expr { $loop_x0 - [dict get $flank_length north] }]
+set region [odb::dbRegion_create $block apb]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr { $apb_x1 - $length }] $north_y0 $apb_x1 $north_y1
+odb::dbBox_create $region [expr { $apb_x1 - $length }] $south_y0 $apb_x1 $south_y1
+set group [odb::dbGroup_create $region apb]
+foreach inst $apb_members {
+  $group addInst $inst
+}
+puts [format "APB region: %d cells, %.1f um2, at x %.2f to %.2f um" [llength $apb_members] \
+  [expr { $area / $dbu / $dbu }] [expr { ($apb_x1 - $length) / double($dbu) }] [expr { $apb_x1 / double($dbu) }]]
+puts "Left to the placer: [dict size $overlap] cells that feed both halves"
