@@ -38,6 +38,15 @@ decided something.
      - 326k tracks
      - not run
      - 3,670 (synthesis)
+   * - core-place-2
+     - da3fe94
+     - placement and repair
+     - -233.5
+     - -101.2
+     - 
+     - 312k tracks
+     - not run
+     - 3,675.6 (synthesis)
    * - tile-signoff-1
      - b375779
      - routed, filled, GDS
@@ -57,3 +66,4 @@ Records
   request bits were first left unregistered.
 * ``core-place-1.rst``: the first top placement and its channel study.
 * ``tile-signoff-1.rst``: the first whole sign-off of the routed tile.
+* ``core-place-2.rst``: the second top placement, with a compact loop region.
