@@ -34,7 +34,7 @@ step tile-function signoff run signoff/xbar_tile.toml --only lock,design,bench,m
 step core-function signoff run signoff/xbar_core.toml --only lock,design,bench,mutants --out build/ci/core-function
 
 # TILE FLOW THROUGH PLACEMENT
-step tile-place make tile-place
+step tile-place make tile-floorplan tile-place
 step tile-floorplan-check python3 scripts/check_floorplan.py --level tile \
   --floorplan-def build/xbar_tile/floorplan.def --placed-def build/xbar_tile/placed.def \
   --config flow/tile/config.mk --synth-netlist build/xbar_tile/synth/xbar_tile.v \
