@@ -34,3 +34,17 @@ test:
 # Outside CI: each model runs at both skid depths and both credit sizes.
 model:
 	model/murphi/run_models.sh
+
+# SIGN-OFF
+# Every level from a clean build, each run whole and one at a time, then the
+# own checks. Outside CI; its failures are the next work.
+LEFS_ASAP7 = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+signoff: tile tile-views core
+	signoff run signoff/xbar_tile.toml -j 4 --out $(BUILD)/signoff/xbar_tile
+	signoff run signoff/xbar_core.toml -j 4 --out $(BUILD)/signoff/xbar_core
+	python3 scripts/check_floorplan.py --level tile --floorplan-def $(BUILD)/xbar_tile/floorplan.def \
+	  --placed-def $(BUILD)/xbar_tile/placed.def --config flow/tile/config.mk \
+	  --synth-netlist $(BUILD)/xbar_tile/synth/xbar_tile.v --chains $(BUILD)/xbar_tile/scan_chains.json \
+	  --lef $(LEFS_ASAP7)
+	$(MAKE) tile-equiv core-reset-x
