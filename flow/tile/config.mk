@@ -17,6 +17,8 @@ export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# Only the top's typical timing view reads this list.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # TIMING REPAIR
 # Every repair from the floorplan on keeps these margins. The hold margin
@@ -25,8 +27,8 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 10
 
 # FLOORPLAN
-# A tile spans the strip between the port rows, 320 rows high.
-export TILE_HEIGHT        = 86.4
+# A tile spans the strip between the port rows, 296 rows high.
+export TILE_HEIGHT        = 79.92
 export TILE_UTILIZATION   = 50
 export TILE_MARGIN_X      = 1.08
 export TILE_MARGIN_ROWS   = 4

@@ -16,14 +16,15 @@ detailed_placement
 
 # SCAN ENABLE TREE
 # The functional and shift modes hold scan_en by case analysis, so their
-# repairs resize its tree without regard to slew. Capture times it, so the
-# tree is repaired in that mode, last.
+# repairs see neither the slew of its tree nor hold at its SE pins. Capture
+# times both, so the tree is repaired in that mode, last.
 # Reading the capture constraints leaves the earlier case analysis on
 # scan_en in force, so it is taken off first.
 unset_case_analysis [get_ports scan_en]
 source $::env(TILE_CAPTURE_SDC)
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 

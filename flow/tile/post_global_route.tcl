@@ -1,6 +1,7 @@
 # SCAN ENABLE TREE
 # The flow's repair on the global routes runs in the functional mode, where
-# scan_en is constant, so its tree is repaired again in capture.
+# scan_en is constant, so its tree is repaired again in capture, for slew and
+# for hold at the SE pins.
 set ::clock_tree_built 1
 # Reading the capture constraints leaves the earlier case analysis on
 # scan_en in force, so it is taken off first.
@@ -9,6 +10,7 @@ source $::env(TILE_CAPTURE_SDC)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental
 

@@ -89,18 +89,19 @@ $(TILE_BUILD)/placed.png: $(TILE_BUILD)/placed.def flow/common/save_picture.tcl
 	LEFS="$(TILE_LEFS)" DEF=$(abspath $<) PNG=$(abspath $@) $(VIEWER) flow/common/save_picture.tcl > $(TILE_BUILD)/placed_picture.log 2>&1
 
 # CLOCK TREE
-# The tree, then setup and hold repair in the functional mode, slew repair on
-# the scan enable in capture and hold repair in shift, all in the hook.
+# The tree, then setup and hold repair in the functional mode, hold repair in
+# shift, and slew and hold repair on the scan enable in capture, all in the hook.
 TILE_CTS_INPUTS := $(call tile_settings,cts,CLOCK TREE) tools/tools.mk flow/tile/pre_cts.tcl flow/tile/post_cts.tcl \
   $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_CAPTURE_SDC)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(call content_stamp,tile-cts,$(TILE_CTS_INPUTS))
 	$(TILE_FLOW) do-cts
 
-$(TILE_BUILD)/cts_report.txt: $(TILE_RESULTS)/4_cts.odb flow/common/report_stage.tcl
+$(TILE_BUILD)/cts_report.txt: $(TILE_RESULTS)/4_cts.odb flow/common/report_stage.tcl $(TILE_CAPTURE_SDC)
 	$(call tile_report,$<,placement,shift,$(TILE_SHIFT_SDC),$(TILE_BUILD)/cts_shift.txt)
 	$(call tile_report,$<,placement,func,$(TILE_SDC),$(TILE_BUILD)/cts_func.txt)
-	cat $(TILE_BUILD)/cts_func.txt $(TILE_BUILD)/cts_shift.txt > $@
+	$(call tile_report,$<,placement,capture,$(TILE_CAPTURE_SDC),$(TILE_BUILD)/cts_capture.txt)
+	cat $(TILE_BUILD)/cts_func.txt $(TILE_BUILD)/cts_shift.txt $(TILE_BUILD)/cts_capture.txt > $@
 
 # GLOBAL ROUTE
 # The flow repairs slew, load and timing again on the global routes, and the
@@ -110,10 +111,11 @@ TILE_GRT_INPUTS := $(call tile_settings,grt,ROUTING) flow/tile/post_global_route
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(call content_stamp,tile-grt,$(TILE_GRT_INPUTS))
 	$(TILE_FLOW) do-5_1_grt
 
-$(TILE_BUILD)/grt_report.txt: $(TILE_RESULTS)/5_1_grt.odb flow/common/report_stage.tcl
+$(TILE_BUILD)/grt_report.txt: $(TILE_RESULTS)/5_1_grt.odb flow/common/report_stage.tcl $(TILE_CAPTURE_SDC)
 	$(call tile_report,$<,global_routing,shift,$(TILE_SHIFT_SDC),$(TILE_BUILD)/grt_shift.txt)
 	$(call tile_report,$<,global_routing,func,$(TILE_SDC),$(TILE_BUILD)/grt_func.txt)
-	cat $(TILE_BUILD)/grt_func.txt $(TILE_BUILD)/grt_shift.txt > $@
+	$(call tile_report,$<,global_routing,capture,$(TILE_CAPTURE_SDC),$(TILE_BUILD)/grt_capture.txt)
+	cat $(TILE_BUILD)/grt_func.txt $(TILE_BUILD)/grt_shift.txt $(TILE_BUILD)/grt_capture.txt > $@
 
 $(TILE_BUILD)/grt.def: $(TILE_RESULTS)/5_1_grt.odb
 	ODB=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl) > $(@:.def=_def.log) 2>&1
@@ -176,7 +178,12 @@ $(TILE_BUILD)/final.png: $(TILE_FINAL)/xbar_tile.def flow/common/save_routed_pic
 # views' constraints leave out the driving cells, which the timing model would
 # otherwise count into every arc.
 tile-views: $(TILE_VIEWS)/xbar_tile.lef $(TILE_VIEWS)/xbar_tile_pins.txt \
-  $(TILE_VIEWS)/xbar_tile_slow.lib $(TILE_VIEWS)/xbar_tile_fast.lib
+  $(TILE_VIEWS)/xbar_tile_slow.lib $(TILE_VIEWS)/xbar_tile_typical.lib $(TILE_VIEWS)/xbar_tile_fast.lib
+
+# Liberty list of each view's corner
+TILE_VIEW_LIBS_slow    := SLOW_LIB_FILES
+TILE_VIEW_LIBS_typical := TYPICAL_LIB_FILES
+TILE_VIEW_LIBS_fast    := FAST_LIB_FILES
 
 $(TILE_VIEWS)/xbar_tile.sdc: $(TILE_SDC)
 	mkdir -p $(TILE_VIEWS)
@@ -193,7 +200,7 @@ $(TILE_VIEWS)/xbar_tile_pins.txt: $(TILE_VIEWS)/xbar_tile.lef
 $(TILE_VIEWS)/xbar_tile_%.lib: $(TILE_FINAL)/xbar_tile.def $(TILE_VIEWS)/xbar_tile.sdc flow/common/write_timing_view.tcl
 	ODB=$(TILE_FINAL)/xbar_tile.odb SPEF=$(TILE_FINAL)/xbar_tile.spef SDC=$(TILE_VIEWS)/xbar_tile.sdc \
 	  CORNER=$* LIB=$@ PLATFORM_DIR=$(TILE_PLATFORM) \
-	  LIBS="$$($(TILE_FLOW) print-$(if $(filter slow,$*),SLOW,FAST)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')" \
+	  LIBS="$$($(TILE_FLOW) print-$(TILE_VIEW_LIBS_$*) | sed -n 's/^[A-Z]*_LIB_FILES: //p')" \
 	  $(call pnr_script,flow/common/write_timing_view.tcl) > $(TILE_VIEWS)/timing_$*.log 2>&1 \
 	  || { tail -20 $(TILE_VIEWS)/timing_$*.log; exit 1; }
 
