@@ -256,12 +256,15 @@ Tile outline
 
 The tile is sized from its synthesized cell area at 50% utilisation. At
 ``SKID_DEPTH`` 2 synthesis gives 17,245 cells and 2,792.6 um2, so the core
-needs 5,585 um2. The tile is 320 rows (86.4 um) high to span the strip, which
-gives a width of 68.688 um with the row margins. Placement and repair then
-bring the tile to 22,315 instances and about 62% utilisation before the clock
-tree.
+needs 5,585 um2. The height then sets the strip's aspect. A first tile of
+320 rows (86.4 um) came to 68.688 um wide and gave a 5.23:1 strip, so the
+tile is 296 rows (79.92 um) high: its core of 72.144 x 77.76 um gives a die
+of 74.304 x 79.92 um, the width rounded up to a step of 0.432 um (8 sites,
+12 M3 and 9 M5 tracks) so that every copy sees the same sites and tracks.
+Placement and repair bring the tile to 22,217 instances and 61.5%
+utilisation before the clock tree, and 24,983 cells (68.5%) when routed.
 
-Each bit is a column about 1.07 um wide under its pins. The north edge holds,
+Each bit is a column about 1.16 um wide under its pins. The north edge holds,
 for each bit from 0 to 63 and each port from 0 to 7, the input then the output
 pin, and the command pins of ports 0 to 7. The south edge mirrors this for
 ports 8 to 15 and also holds ``clk``, the scan pins and ``test_mode``. Pins are
@@ -279,8 +282,8 @@ Die outline
      - Size
      - Derivation
    * - Tile
-     - 68.688 x 86.4 um
-     - 50% of the core for the synthesized cells
+     - 74.304 x 79.92 um
+     - 50% of the core for the synthesized cells, 296 rows
    * - West channel
      - 11.52 um
      - at most 12 um, on the 0.576 um grid of the M3, M5 and M7 pitches
@@ -294,8 +297,8 @@ Die outline
      - 575.586 x 110.16 um
      - eight tiles with 0.432 um gaps and the channels
    * - Aspect
-     - 5.23:1
-     - the tile's aspect sets it; 6:1 would need a tile of about 70 x 74 um
+     - about 6:1
+     - the tile's height sets it
 
 The die pins of tile ``k``'s slice lie on its stretch of the edge, at the x
 of the tile pin they feed, so each wire runs straight through its port buffer

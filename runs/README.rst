@@ -56,6 +56,15 @@ decided something.
      - 0
      - 0
      - 3,814.6
+   * - tile-signoff-2
+     - 3723c71
+     - routed, filled, GDS, 296 rows
+     - +292
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 24,983 cells
 
 Records
 -------
@@ -67,3 +76,4 @@ Records
 * ``core-place-1.rst``: the first top placement and its channel study.
 * ``tile-signoff-1.rst``: the first whole sign-off of the routed tile.
 * ``core-place-2.rst``: the second top placement, with a compact loop region.
+* ``tile-signoff-2.rst``: the whole sign-off of the 296-row tile.
