@@ -64,7 +64,7 @@ decided something.
      - +9.4
      - 0
      - 0
-     - 24,983 cells
+     - 3,842.8
 
 Records
 -------
