@@ -78,8 +78,10 @@ set flops 0
 set gates 0
 set area 0.0
 set by_vt [dict create R 0 L 0 SL 0]
+# Black boxes have no area and are left out of the counts.
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
+  if {$master in [dict get $options -blackbox]} { continue }
   incr total
   set area [expr {$area + [get_property $cell area]}]
   if {[regexp {^(DFF|SDF)} $master]} { incr flops }
