@@ -43,14 +43,14 @@ source /opt/signoff/sdc.tcl
 
 # SCAN CHAINS
 # Chains 12k to 12k+11 lie in u_tile<k>, which runs on phase k/2; the top's
-# chains 96 to 103 run on phase 0. scan_en is sampled by phase 0 alone.
+# chains 96 to 105 run on phase 0. scan_en is sampled by phase 0 alone.
 for { set phase 0 } { $phase < 4 } { incr phase } {
   set chains {}
   for { set chain [expr { 24 * $phase }] } { $chain < 24 * ($phase + 1) } { incr chain } {
     lappend chains $chain
   }
   if { $phase == 0 } {
-    lappend chains 96 97 98 99 100 101 102 103
+    lappend chains 96 97 98 99 100 101 102 103 104 105
   }
   set outside [at_mean_arrival shift_phase$phase]
   set scan_inputs [get_ports [lmap chain $chains { format "scan_in\[%d\]" $chain }]]

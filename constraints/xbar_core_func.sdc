@@ -70,7 +70,9 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN
 # The scan ports get delays so that every port is constrained in this mode.
-set_input_delay {*}$core -max 400 [get_ports scan_in*]
+# scan_en is held low, so nothing captures scan_in, and it is given only the
+# driving buffer's share of the period outside.
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 400 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -16,6 +16,8 @@ CHAIN_MAX_FLOPS = 400
 CHAIN_BALANCE_PCT = 10.0
 SLVT_MAX_PCT = 28.0
 CHANNEL_MAX_UM = 12.0
+TILE_GAP_MAX_UM = 2.0
+INNER_CHANNELS = {2: "inner_west", 4: "inner_east"}
 ASPECT_RANGE = (5.0, 7.0)
 TILE_UTILISATION_PCT = 50.0
 UTILISATION_TOLERANCE_PCT = 2.0
@@ -263,13 +265,17 @@ def check_core_floorplan(design, report):
     centre = tiles[4][0] - (tiles[3][0] + tiles[3][2])
     north = min(y1 - (tile[1] + tile[3]) for tile in tiles)
     south = min(tile[1] - y0 for tile in tiles)
-    gaps = [tiles[i + 1][0] - (tiles[i][0] + tiles[i][2]) for i in range(NUM_TILES - 1) if i != 3]
+    # The gaps west of u_tile3 and east of u_tile4 are the loop region's
+    # inner channels; every other pair of neighbours abuts.
+    spacing = [tiles[i + 1][0] - (tiles[i][0] + tiles[i][2]) for i in range(NUM_TILES - 1)]
+    gaps = [width for i, width in enumerate(spacing) if i != 3 and i not in INNER_CHANNELS]
     channels = {"west": west, "centre": centre, "north": north, "south": south}
+    channels.update({name: spacing[i] for i, name in INNER_CHANNELS.items()})
     wide = {name: width for name, width in channels.items() if width > CHANNEL_MAX_UM + 1e-6}
     report.add("channels.width", not wide,
                ", ".join(f"{name} {width:.2f} um" for name, width in channels.items()))
-    report.add("channels.tile_gaps", max(gaps) <= 2.0 and east <= 2.0,
-               f"largest gap between neighbours {max(gaps):.2f} um, east edge {east:.2f} um")
+    report.add("channels.tile_gaps", max(gaps) <= TILE_GAP_MAX_UM and east <= TILE_GAP_MAX_UM,
+               f"largest gap between neighbours outside the channels {max(gaps):.2f} um, east edge {east:.2f} um")
     aspect = (x1 - x0) / (y1 - y0)
     report.add("outline.aspect", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
                f"{x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.2f}:1")

@@ -25,26 +25,34 @@ to_ns = "power_to_ns"
 
 # TILES
 # The tile is hardened once and placed eight times. Its RTL is among the
-# design's files, so it is simulated as RTL. The tile flow writes slow and
-# fast views only, so the typical corner reads the tile by its slow view,
-# which makes it slower there than it is.
+# design's files, so it is simulated as RTL. The tile flow writes a view for
+# each of the slow, typical and fast corners.
 [[macro]]
 name = "xbar_tile"
 lef = "build/xbar_tile/views/xbar_tile.lef"
 gds = "build/xbar_tile/final/xbar_tile.gds"
-lib = { slow = "build/xbar_tile/views/xbar_tile_slow.lib", typical = "build/xbar_tile/views/xbar_tile_slow.lib", fast = "build/xbar_tile/views/xbar_tile_fast.lib" }
+lib = { slow = "build/xbar_tile/views/xbar_tile_slow.lib", typical = "build/xbar_tile/views/xbar_tile_typical.lib", fast = "build/xbar_tile/views/xbar_tile_fast.lib" }
 model = ["rtl/xbar_tile.sv"]
 
 # PORTS OUTSIDE THEIR OWN MODE
-# The scan ports carry no data in the functional mode and are timed there as
-# the flits are. In shift and capture the functional ports keep their
-# functional budgets, against the phase that clocks their registers.
+# In the functional mode scan_en is held low, so no scan flop or tile takes
+# scan_in, and the port is timed only so that no input is left unbounded.
+# It gets 0.1 ns outside, about the driving buffer that the port budgets
+# assume, instead of the flits' 0.4 ns, so that the rest of the period is
+# left to the wire from the west edge to the far tiles. The scan outputs
+# keep the flits' budget there. In shift and capture the functional ports
+# keep their functional budgets, against the phase that clocks their
+# registers.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
 load_ff = 10.0
 
 [[timing.port]]

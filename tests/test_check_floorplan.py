@@ -172,3 +172,82 @@ def test_outline_not_at_half_utilisation_fails(tmp_path, fill):
     (folder / "synth.v").write_text("".join(f"  NAND2xp5_ASAP7_75t_R u{i} (.A(a));\n" for i in range(count)))
     code, output = run_check(folder)
     assert code == 1 and "FAIL  utilisation.floorplan" in output
+
+
+# SYNTHETIC CORE
+TILE_UM = (74.304, 79.92)
+CHANNEL_UM = 11.52
+
+
+def core_tile_xs(spacing):
+    xs = [CHANNEL_UM]
+    for gap in spacing:
+        xs.append(xs[-1] + TILE_UM[0] + gap)
+    return xs
+
+
+def plan_spacing():
+    return [0.0, 0.0, CHANNEL_UM, CHANNEL_UM, CHANNEL_UM, 0.0, 0.0]
+
+
+def build_core(tmp_path, spacing):
+    xs = core_tile_xs(spacing)
+    width = int(round((xs[-1] + TILE_UM[0]) * 1000))
+    height = int(round((TILE_UM[1] + 2 * 11.88) * 1000))
+    names = [f"flop[{i}]" for i in range(10 * 360)]
+    lines = ["VERSION 5.8 ;", "DESIGN xbar_core ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( 0 0 ) ( {width} {height} ) ;", f"COMPONENTS {8 + len(names)} ;"]
+    for k, x in enumerate(xs):
+        lines.append(f"    - u_tile{k} xbar_tile + FIXED ( {int(round(x * 1000))} 11880 ) N ;")
+    for name in names:
+        escaped = name.replace("[", "\\[").replace("]", "\\]")
+        lines.append(f"    - {escaped} SDFHx1_ASAP7_75t_R + PLACED ( 1000 1000 ) N ;")
+    lines += ["END COMPONENTS", "PINS 0 ;", "END PINS", "END DESIGN"]
+    (tmp_path / "placed.def").write_text("\n".join(lines) + "\n")
+    (tmp_path / "floorplan.def").write_text("\n".join(lines) + "\n")
+    chains = [names[i * 360:(i + 1) * 360] for i in range(10)]
+    (tmp_path / "chains.json").write_text(json.dumps(
+        {"chains": [{"length": len(chain), "flops": [[flop, 0] for flop in chain]} for chain in chains]}))
+    (tmp_path / "config.mk").write_text("export MAX_ROUTING_LAYER = M7\n")
+    (tmp_path / "cells.lef").write_text(
+        "MACRO SDFHx1_ASAP7_75t_R\n  SIZE 1.188 BY 0.27 ;\nEND SDFHx1_ASAP7_75t_R\n"
+        f"MACRO xbar_tile\n  SIZE {TILE_UM[0]} BY {TILE_UM[1]} ;\nEND xbar_tile\n")
+    (tmp_path / "synth.v").write_text("")
+    return tmp_path
+
+
+def run_core_check(folder):
+    result = subprocess.run(
+        [sys.executable, str(CHECK), "--level", "core",
+         "--floorplan-def", str(folder / "floorplan.def"), "--placed-def", str(folder / "placed.def"),
+         "--config", str(folder / "config.mk"), "--synth-netlist", str(folder / "synth.v"),
+         "--chains", str(folder / "chains.json"), "--lef", str(folder / "cells.lef")],
+        capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_plan_core_passes(tmp_path):
+    code, output = run_core_check(build_core(tmp_path, plan_spacing()))
+    assert code == 0, output
+    assert "inner_west 11.52 um" in output and "inner_east 11.52 um" in output
+
+
+def test_gap_outside_inner_channels_fails(tmp_path):
+    spacing = plan_spacing()
+    spacing[0] = 3.0
+    code, output = run_core_check(build_core(tmp_path, spacing))
+    assert code == 1 and "FAIL  channels.tile_gaps" in output
+
+
+def test_channel_beside_other_tile_fails(tmp_path):
+    spacing = plan_spacing()
+    spacing[1], spacing[2] = CHANNEL_UM, 0.0
+    code, output = run_core_check(build_core(tmp_path, spacing))
+    assert code == 1 and "FAIL  channels.tile_gaps" in output
+
+
+def test_wide_inner_channel_fails(tmp_path):
+    spacing = plan_spacing()
+    spacing[4] = 12.5
+    code, output = run_core_check(build_core(tmp_path, spacing))
+    assert code == 1 and "FAIL  channels.width" in output

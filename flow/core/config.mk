@@ -25,6 +25,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
 # track and row grids.
 export CHANNEL_WEST_UM   = 12.0
 export CHANNEL_CENTRE_UM = 12.0
+export CHANNEL_INNER_UM  = 12.0
 export CHANNEL_NORTH_UM  = 12.0
 export CHANNEL_SOUTH_UM  = 12.0
 export TILE_GAP_UM       = 0.0
@@ -57,6 +58,7 @@ export CONTROL_DENSITY        = 0.60
 export DONT_BUFFER_PORTS      = 1
 export PRE_GLOBAL_PLACE_TCL   = $(CORE_FLOW_DIR)port_buffers.tcl
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
+export CONTROL_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export PORT_BUFFER_ROWS       = 6
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1

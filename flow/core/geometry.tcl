@@ -45,15 +45,20 @@ proc core_geometry {} {
   set west [expr { int($::env(CHANNEL_WEST_UM) * $micron) / $quantum * $quantum }]
   set gap [expr { int($::env(TILE_GAP_UM) * $micron) }]
   set step [expr { ($width + $gap + $quantum - 1) / $quantum * $quantum }]
-  set origins {}
-  for { set k 0 } { $k < 4 } { incr k } {
-    lappend origins [expr { $west + $k * $step }]
-  }
-  set east_of_3 [expr { [lindex $origins 3] + $width }]
   set centre_limit [expr { int($::env(CHANNEL_CENTRE_UM) * $micron) }]
-  set tile4 [expr { ($east_of_3 + $centre_limit) / $quantum * $quantum }]
-  for { set k 0 } { $k < 4 } { incr k } {
-    lappend origins [expr { $tile4 + $k * $step }]
+  set inner_limit [expr { int($::env(CHANNEL_INNER_UM) * $micron) }]
+  # Tiles 2 and 3, 3 and 4, and 4 and 5 stand apart by the inner and centre
+  # channels, which give the loop region its vertical tracks. The other
+  # tiles abut on the track grid.
+  set origins [list $west]
+  for { set k 1 } { $k < 8 } { incr k } {
+    set east [expr { [lindex $origins end] + $width }]
+    switch -- $k {
+      3 - 5 { set origin [expr { ($east + $inner_limit) / $quantum * $quantum }] }
+      4 { set origin [expr { ($east + $centre_limit) / $quantum * $quantum }] }
+      default { set origin [expr { [lindex $origins end] + $step }] }
+    }
+    lappend origins $origin
   }
   # The core ends on a whole site, just past the last tile.
   set die_width [expr { ([lindex $origins 7] + $width + $site_width - 1) / $site_width * $site_width }]

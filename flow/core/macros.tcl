@@ -29,7 +29,10 @@ set west [[lindex $tiles 0] xMin]
 set centre [expr { [[lindex $tiles 4] xMin] - [[lindex $tiles 3] xMax] }]
 set south [[lindex $tiles 0] yMin]
 set north [expr { [$die yMax] - [[lindex $tiles 0] yMax] }]
+set inner_west [expr { [[lindex $tiles 3] xMin] - [[lindex $tiles 2] xMax] }]
+set inner_east [expr { [[lindex $tiles 5] xMin] - [[lindex $tiles 4] xMax] }]
 set gap [expr { [[lindex $tiles 1] xMin] - [[lindex $tiles 0] xMax] }]
-foreach {label value} [list west $west centre $centre north $north south $south gap $gap] {
+foreach {label value} [list west $west inner_west $inner_west centre $centre inner_east $inner_east \
+    north $north south $south gap $gap] {
   puts "Channel $label [format %.3f [expr { $value / double($dbu) }]] um"
 }

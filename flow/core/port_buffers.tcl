@@ -43,8 +43,30 @@ foreach bterm [$block getBTerms] {
 }
 puts "Buffered $added more ports that reached a tile pin directly"
 
+# CONTROL PORT BUFFERS
+# The VC head and credit inputs fan out across the strip to both request
+# banks and both credit halves, which a BUFx2 drives with slews near 200 ps.
+# Their buffers take CONTROL_PORT_BUFFER_CELL instead, and keep it, because
+# port buffers are never resized.
+set control_master [[ord::get_db] findMaster $::env(CONTROL_PORT_BUFFER_CELL)]
+set swapped 0
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^(req_|credit_return)} [$bterm getName]] || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { ![$inst isBlock] && [[$inst getMaster] getName] == $::env(PORT_BUFFER_CELL) } {
+      $inst swapMaster $control_master
+      incr swapped
+    }
+  }
+}
+puts "Gave $swapped control port buffers $::env(CONTROL_PORT_BUFFER_CELL)"
+
 # Keep the port buffers through the placer's buffer removal, and note the
 # die pin that each one serves.
+set port_masters [list $::env(PORT_BUFFER_CELL) $::env(CONTROL_PORT_BUFFER_CELL)]
 set served {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -54,7 +76,7 @@ foreach bterm [$block getBTerms] {
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { ![$inst isBlock] && [[$inst getMaster] getName] == $::env(PORT_BUFFER_CELL) } {
+    if { ![$inst isBlock] && [[$inst getMaster] getName] in $port_masters } {
       $inst setDoNotTouch 1
       lappend served [list $inst [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [$pin_box yMin]]
     }
@@ -119,6 +141,7 @@ foreach side {north south} {
   set moved 0
   foreach entry $wanted {
     lassign $entry inst x
+    set width [[$inst getMaster] getWidth]
     set target [expr { ($x - $width / 2) / $site_width * $site_width }]
     set best ""
     foreach y $ys {
@@ -184,6 +207,7 @@ foreach entry [lsort -integer -index 2 $served] {
   if { $x > [$tile0 xMin] || [$inst isFixed] } {
     continue
   }
+  set width [[$inst getMaster] getWidth]
   set pin_y $y
   set best ""
   dict for {row_y span} $west_rows {

@@ -1,8 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set tile3 [[$block findInst u_tile3] getBBox]
-set tile4 [[$block findInst u_tile4] getBBox]
+foreach k {2 3 4 5} {
+  set tile$k [[$block findInst u_tile$k] getBBox]
+}
 set centre_x [expr { ([$tile3 xMax] + [$tile4 xMin]) / 2 }]
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
@@ -81,7 +82,8 @@ foreach inst [$block getInsts] {
 }
 lassign [fan_in_cone $loop_registers] loop_logic loop_starts
 set loop_members [concat $loop_registers $loop_logic]
-set loop_start_patterns {u_tracker_*.vc_* u_credit_*.credit_stop* u_credit_*.credit_low* u_flit_ctrl_*.u_skid_ctrl.waiting*}
+set loop_start_patterns {u_requests_*.request* u_tracker_*.vc_* u_credit_*.credit_stop* u_credit_*.credit_low*
+  u_flit_ctrl_*.u_skid_ctrl.waiting*}
 foreach inst $loop_starts {
   set name [regsub -all {\[\d+\]} [plain_name $inst] ""]
   foreach pattern $loop_start_patterns {
@@ -169,90 +171,96 @@ foreach inst $logic {
 
 # ROW SPANS
 # Free rows of the north and south channels lie between the tile halo and
-# the port buffer rows at the edge. The centre channel's rows lie between
-# u_tile3 and u_tile4.
+# the port buffer rows at the edge.
 set north_y0 [expr { [$tile3 yMax] + $row_height }]
 set north_y1 [expr { [$core yMax] - $::env(PORT_BUFFER_ROWS) * $row_height }]
 set south_y0 [expr { [$core yMin] + $::env(PORT_BUFFER_ROWS) * $row_height }]
 set south_y1 [expr { [$tile3 yMin] - $row_height }]
 set band [expr { $north_y1 - $north_y0 }]
-set centre_box {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { [$box xMin] >= [$tile3 xMax] && [$box xMax] <= [$tile4 xMin] } {
-    if { $centre_box == "" } {
-      set centre_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+
+# Rows of the inner west, centre and inner east channels, between u_tile2
+# and u_tile3, u_tile3 and u_tile4, and u_tile4 and u_tile5.
+proc channel_box { block west_tile east_tile } {
+  set box ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box xMin] >= [$west_tile xMax] && [$row_box xMax] <= [$east_tile xMin] } {
+      if { $box == "" } {
+        set box [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]
+      }
+      lassign $box x0 y0 x1 y1
+      set box [list [expr { min($x0, [$row_box xMin]) }] [expr { min($y0, [$row_box yMin]) }] \
+        [expr { max($x1, [$row_box xMax]) }] [expr { max($y1, [$row_box yMax]) }]]
     }
-    lassign $centre_box x0 y0 x1 y1
-    set centre_box [list [expr { min($x0, [$box xMin]) }] [expr { min($y0, [$box yMin]) }] \
-      [expr { max($x1, [$box xMax]) }] [expr { max($y1, [$box yMax]) }]]
   }
+  if { $box == "" } {
+    utl::error FLW 932 "No rows between [[$west_tile getInst] getName] and [[$east_tile getInst] getName]."
+  }
+  return $box
 }
-if { $centre_box == "" } {
-  utl::error FLW 932 "The centre channel has no rows."
+
+set channel_boxes [list [channel_box $block $tile2 $tile3] [channel_box $block $tile3 $tile4] \
+  [channel_box $block $tile4 $tile5]]
+set channel_area 0.0
+foreach box $channel_boxes {
+  lassign $box x0 y0 x1 y1
+  set channel_area [expr { $channel_area + double($x1 - $x0) * ($y1 - $y0) }]
 }
-lassign $centre_box centre_x0 centre_y0 centre_x1 centre_y1
-set centre_area [expr { double($centre_x1 - $centre_x0) * ($centre_y1 - $centre_y0) }]
 
 # LOOP REGION
-# The centre channel and a stretch of the north and south channels on both
-# sides of it, one region, so that the placer sets the loop's cells where
-# their wires are shortest. Scheduler logic reads both trackers and goes to
-# the centre channel, where the strip is crossed on every vertical layer
-# instead of M7 alone.
+# An H of the three vertical channels and the stretch of the north and
+# south channels from u_tile2 to u_tile5 that joins them, one region, so
+# that the placer sets the loop's cells where their wires are shortest. The
+# stretch grows past u_tile2 and u_tile5 only if the loop needs the room.
+# The credit and flit-control halves join it because they drive the command
+# bus of all eight tiles from the middle of the strip. So do the request
+# banks' decode cones, which the placer spread over the west channel.
+foreach side {north south} {
+  lappend loop_members {*}[dict get $half_members $side]
+}
+set bank_registers {}
+foreach inst [$block getInsts] {
+  if { [string match u_requests_* [plain_name $inst]] && [is_register $inst] } {
+    lappend bank_registers $inst
+  }
+}
+lassign [fan_in_cone $bank_registers] logic starts
+foreach inst $logic {
+  if { ![dict exists $taken $inst] } {
+    lappend loop_members $inst
+    dict set taken $inst loop
+  }
+}
 set loop_area [total_area $loop_members]
 set wanted [expr { $loop_area / $::env(LOOP_DENSITY) }]
-set half_length [expr { max(0.0, ($wanted - $centre_area) / (2.0 * $band)) / 2 }]
-set loop_x0 [expr { int(($centre_x - $half_length) / $site_width) * $site_width }]
-set loop_x1 [expr { int(($centre_x + $half_length + $site_width - 1) / $site_width) * $site_width }]
+set half_length [expr { max(0.0, ($wanted - $channel_area) / (2.0 * $band)) / 2 }]
+set loop_x0 [expr { min([$tile2 xMax], int(($centre_x - $half_length) / $site_width) * $site_width) }]
+set loop_x1 [expr { max([$tile5 xMin], int(($centre_x + $half_length + $site_width - 1) / $site_width) * $site_width) }]
 # The regions hold their members in and let other cells in, so that repair
 # can put its buffers and resized cells where the wires need them.
 set region [odb::dbRegion_create $block loop]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $loop_x0 $north_y0 $loop_x1 $north_y1
-odb::dbBox_create $region $centre_x0 $centre_y0 $centre_x1 $centre_y1
+foreach box $channel_boxes {
+  odb::dbBox_create $region {*}$box
+}
 odb::dbBox_create $region $loop_x0 $south_y0 $loop_x1 $south_y1
 set group [odb::dbGroup_create $region loop]
 foreach inst $loop_members {
   $group addInst $inst
 }
-set region_area [expr { $centre_area + 2.0 * ($loop_x1 - $loop_x0) * $band }]
-puts [format "Loop region: %d cells, %.1f um2, in %.1f um2 (%.0f%%): the centre channel and x %.2f to %.2f um of the north and south channels" \
+set region_area [expr { $channel_area + 2.0 * ($loop_x1 - $loop_x0) * $band }]
+puts [format "Loop region: %d cells, %.1f um2, in %.1f um2 (%.0f%%): three vertical channels and x %.2f to %.2f um of the north and south channels" \
   [llength $loop_members] [expr { $loop_area / $dbu / $dbu }] [expr { $region_area / $dbu / $dbu }] \
   [expr { 100 * $loop_area / $region_area }] [expr { $loop_x0 / double($dbu) }] [expr { $loop_x1 / double($dbu) }]]
 
-# HALF REGIONS
-# Each half's credit counters and flit control take a stretch of their own
-# channel at the west end of the loop region, and so keep off the loop's rows
-# and tracks. They talk to the loop only through registers. The west end is
-# taken because the APB read path gathers the credit and skid snapshots of
-# all outputs in one core period (a bound by set_max_delay), and the APB
-# registers sit west of them, near their pins.
-foreach side {north south} y0 [list $north_y0 $south_y0] y1 [list $north_y1 $south_y1] {
-  set members [dict get $half_members $side]
-  set area [total_area $members]
-  set length [expr { $area / $::env(CONTROL_DENSITY) / $band }]
-  set length [expr { int(($length + $site_width - 1) / $site_width) * $site_width }]
-  set region [odb::dbRegion_create $block $side]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr { $loop_x0 - $length }] $y0 $loop_x0 $y1
-  dict set flank_length $side $length
-  set group [odb::dbGroup_create $region $side]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts [format "Control region, $side: %d cells, %.1f um2, at x %.2f to %.2f um" \
-    [llength $members] [expr { $area / $dbu / $dbu }] \
-    [expr { ($loop_x0 - $length) / double($dbu) }] [expr { $loop_x0 / double($dbu) }]]
-}
-
 # APB REGION
-# West of the half regions, in both channels, because the snapshots come
+# West of the loop region, in both channels, because the snapshots come
 # from both halves.
 set area [total_area $apb_members]
 set length [expr { $area / $::env(CONTROL_DENSITY) / $band / 2 }]
 set length [expr { int(($length + $site_width - 1) / $site_width) * $site_width }]
-set apb_x1 [expr { $loop_x0 - [dict get $flank_length north] }]
+set apb_x1 $loop_x0
 set region [odb::dbRegion_create $block apb]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr { $apb_x1 - $length }] $north_y0 $apb_x1 $north_y1

@@ -1,8 +1,8 @@
 # SCAN STITCH
-# The top's eight chains follow the tiles' 96 on the scan ports. A chain
+# The top's ten chains follow the tiles' 96 on the scan ports. A chain
 # must not end on a synchroniser's first stage, which would make scan_out
 # a crossing.
-set ::scan_chain_count 8
+set ::scan_chain_count 10
 set ::scan_chain_first 96
 set ::scan_max_length 400
 set ::scan_balance_pct 10
