@@ -159,6 +159,9 @@ Where the plan was changed
   its count is then exact.
 * Every APB access except ``ID`` waits for the ``clk`` side, so a completed
   write is in effect in the core.
+* Two vertical channels of 11.52 um stand beside ``u_tile3`` and ``u_tile4``
+  besides the centre channel, so the tiles do not all abut, because the
+  allocation loop needs vertical tracks that only channels give.
 
 Clocks and resets
 -----------------
@@ -287,17 +290,18 @@ Die outline
    * - West channel
      - 11.52 um
      - at most 12 um, on the 0.576 um grid of the M3, M5 and M7 pitches
-   * - Centre channel
-     - 11.952 um
-     - as above
+   * - Inner west, centre and inner east channels
+     - 11.52 um each
+     - beside ``u_tile3``, between ``u_tile3`` and ``u_tile4``, beside
+       ``u_tile4``, for the allocation loop's vertical wiring
    * - North and south channels
      - 11.88 um each
-     - as above, 44 rows
+     - 44 rows
    * - Die
-     - 575.586 x 110.16 um
-     - eight tiles with 0.432 um gaps and the channels
+     - 640.548 x 103.68 um
+     - eight tiles, the four vertical channels and the two long ones
    * - Aspect
-     - about 6:1
+     - 6.18:1
      - the tile's height sets it
 
 The die pins of tile ``k``'s slice lie on its stretch of the edge, at the x
@@ -312,11 +316,19 @@ Control placement
 The allocator came to 2,297 um2 at synthesis (schedulers 1,136, acceptors
 1,145), four times the plan's figure. It cannot sit in the 1,033 um2 centre
 channel, whose ends would also need about 762 wires against 767 tracks. The
-control of ports 0 to 7 (tracker half, schedulers of outputs 0 to 7,
-acceptors of inputs 0 to 7, credit and flit-control halves) is therefore
-placed in the north channel on both sides of the centre, and that of ports 8
-to 15 in the south channel. Wires between the halves cross the strip on M7
-over ``u_tile3``, the centre channel and ``u_tile4``.
+allocation loop and the registers it reads (request banks, tracker VC state,
+stop and low bits, waiting counts, pointers, match registers) are therefore
+placed in one H-shaped region over the three central vertical channels and
+the stretches of the north and south channels between them, with the credit
+and flit-control halves. The APB registers and their configuration copy lie
+further west. Wires between the halves cross the strip in the vertical
+channels and on M7 over ``u_tile3`` and ``u_tile4``.
+
+The tiles block M1 to M6, and M7 runs north and south, so every horizontal
+wire of the loop runs in the two long channels. The third placement showed
+that demand there at about 1.5 times the capacity, and the loop missing by
+224 ps at SS. Closing it needs fewer logic levels in the loop or a shorter
+spread of it (``runs/core-place-3.rst``).
 
 Power
 -----

@@ -47,6 +47,15 @@ decided something.
      - 312k tracks
      - not run
      - 3,675.6 (synthesis)
+   * - core-place-3
+     - 3b0fd5b
+     - placement and repair
+     - -224.1
+     - -62.3
+     - +9.2
+     - 194k tracks
+     - not run
+     - 4,074 (synthesis)
    * - tile-signoff-1
      - b375779
      - routed, filled, GDS
@@ -77,3 +86,4 @@ Records
 * ``tile-signoff-1.rst``: the first whole sign-off of the routed tile.
 * ``core-place-2.rst``: the second top placement, with a compact loop region.
 * ``tile-signoff-2.rst``: the whole sign-off of the 296-row tile.
+* ``core-place-3.rst``: the third top placement, with vertical channels beside the central tiles.
