@@ -235,7 +235,7 @@ partition:
    * - ``xbar_core``
      - 10
      - 3,600
-     - about 360 (stitch still open at the top)
+     - 360
 
 The non-scan flops are the two-flop reset synchronisers, the Johnson counter
 and the four ``scan_en`` retiming flops. They hold no state that a test needs
@@ -403,19 +403,19 @@ Size
      - Run
    * - Tile instances, placed
      - 28,000
-     - 22,315
-     - tile placement at ``SKID_DEPTH`` 2
+     - 22,217 placed, 24,983 routed without fill
+     - ``runs/tile-signoff-2.rst``
    * - Tile flops
      - 
      - 4,448
      - tile synthesis
    * - Top cells, synthesized
      - 15,000
-     - 31,186
-     - top synthesis, tiles as black boxes
+     - 34,235
+     - top synthesis, tiles as black boxes (``runs/core-place-3.rst``)
    * - Top flops
      - 
-     - 2,590
+     - 3,614
      - top synthesis
    * - Top port buffers
      - 16,500
@@ -423,8 +423,8 @@ Size
      - top placement
    * - SLVT share
      - at most 28%
-     - tile 0.0%, top 22.2%
-     - placements
+     - tile 0.0%, top 17.6%
+     - tile sign-off, third top placement
 
 Verification
 ------------
