@@ -324,6 +324,10 @@ and flit-control halves. The APB registers and their configuration copy lie
 further west. Wires between the halves cross the strip in the vertical
 channels and on M7 over ``u_tile3`` and ``u_tile4``.
 
+.. image:: images/xbar_core_placed.png
+   :width: 600
+   :alt: The placed top level, third placement
+
 The tiles block M1 to M6, and M7 runs north and south, so every horizontal
 wire of the loop runs in the two long channels. The third placement showed
 that demand there at about 1.5 times the capacity, and the loop missing by
