@@ -85,5 +85,9 @@ Records
 * ``core-place-1.rst``: the first top placement and its channel study.
 * ``tile-signoff-1.rst``: the first whole sign-off of the routed tile.
 * ``core-place-2.rst``: the second top placement, with a compact loop region.
-* ``tile-signoff-2.rst``: the whole sign-off of the 296-row tile.
+* ``tile-signoff-2.rst``: the whole sign-off of the 296-row tile, SIGNOFF
+  PASS.
+* ``signoff.csv``: the tile's main figures as sign-off recorded them, which
+  its record check compares with each later run. Written by ``signoff run
+  signoff/xbar_tile.toml --record``.
 * ``core-place-3.rst``: the third top placement, with vertical channels beside the central tiles.

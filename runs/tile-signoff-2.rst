@@ -68,3 +68,45 @@ ran on the current RTL.
    * - Power, workload window
      - 8.43 mW
      - 8.39 mW
+
+A second whole run on the same tile with ``--record`` wrote the main figures
+to ``runs/signoff.csv`` and gave the verdict below (the lines of its report,
+in the order the checks finished):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 6 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  structure    7 of 7 items passed, 12 s
+   PASS  design       14 of 14 items passed, 24 s
+   PASS  lvs          7 of 7 items passed, 40 s
+   PASS  grid         7 of 7 items passed, 66 s
+   PASS  equiv        5 of 5 items passed, 100 s
+   PASS  parasitics   3 of 3 items passed, 263 s
+   PASS  slack        45 of 45 items passed, 263 s
+   PASS  corners      14 of 14 items passed, 263 s
+   PASS  electrical   19 of 19 items passed, 263 s
+   PASS  crossings    4 of 4 items passed, 328 s
+   PASS  routing      6 of 6 items passed, 390 s
+   PASS  rtl          5 of 5 items passed, 415 s
+   PASS  power        3 of 3 items passed, 501 s
+   PASS  ir           2 of 2 items passed, 590 s
+   PASS  coverage     2 of 2 items passed, 615 s
+   PASS  bench        14 of 14 items passed, 620 s
+   PASS  drc          3 of 3 items passed, 762 s
+   PASS  gatesim      24 of 24 items passed, 776 s
+   PASS  mutants      1 of 1 items passed, 794 s
+   PASS  clocks       15 of 15 items passed, 857 s
+   PASS  exceptions   3 of 3 items passed, 857 s
+   PASS  constrained  26 of 26 items passed, 857 s
+   PASS  sdc          29 of 29 items passed, 859 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xbar_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
