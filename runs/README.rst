@@ -91,3 +91,4 @@ Records
   its record check compares with each later run. Written by ``signoff run
   signoff/xbar_tile.toml --record``.
 * ``core-place-3.rst``: the third top placement, with vertical channels beside the central tiles.
+* ``core-signoff-1.rst``: the top's whole sign-off before it has a layout.
