@@ -1,8 +1,9 @@
 Whole sign-off of the top before it has a layout
 ================================================
 
-Commit c9fa65e less its pending list, ``signoff run signoff/xbar_core.toml
--j 4``, run to see which checks the top passes from its sources and its
+Commit 3b0fd5b with the record of the tile (later commits up to the pending
+list changed only documents), ``signoff run signoff/xbar_core.toml -j 4``,
+run to see which checks the top passes from its sources and its
 synthesized netlist alone. The top has no final DEF, GDS or netlist, so every
 check that reads them stops at once with "there is no file
 build/xbar_core/final/xbar_core.def". The checks that read the sources, the
