@@ -48,3 +48,45 @@ core-reset-x: $(RESET_X_CORE_NETLIST) $(RESET_X_TILE_NETLIST) $(RESET_X_TB) \
 	  status=$$?; grep 'xbar_core_reset_x_tb:' $(RESET_X_WORK)/sim.log | head -30; \
 	  if [ $$status -ne 0 ] || ! grep -q 'xbar_core_reset_x_tb: PASS' $(RESET_X_WORK)/sim.log; then \
 	    grep -i -E 'error|fatal' $(RESET_X_WORK)/sim.log | head -10; echo "core-reset-x: FAIL, simulator exit $$status, log $(RESET_X_WORK)/sim.log"; exit 1; fi
+
+# TILE SCAN SHIFT TEST
+# The routed tile shifts two patterns through all twelve chains, captures
+# once and shifts the result out, from X and without delays.
+SCAN_SHIFT_BUILD   := $(BUILD)/scan_shift
+SCAN_SHIFT_TB      := tests/scan_shift/xbar_tile_scan_tb.sv
+SCAN_SHIFT_TABLE   := tests/scan_shift/write_chain_table.py
+SCAN_SHIFT_SEED    := 1
+SCAN_SHIFT_THREADS := 2
+SCAN_SHIFT_TIMEOUT := 900
+
+# The netlist, chain file and work folder can be set on the command line,
+# for a run on a changed copy.
+SCAN_SHIFT_NETLIST ?= $(BUILD)/xbar_tile/final/xbar_tile.v
+SCAN_SHIFT_CHAINS  ?= $(BUILD)/xbar_tile/scan_chains.json
+SCAN_SHIFT_WORK    ?= $(SCAN_SHIFT_BUILD)/run
+
+.PHONY: tile-scan-shift
+
+# The netlist and chain file are checked for, not made, so that the test
+# never starts the layout flow.
+tile-scan-shift: $(SCAN_SHIFT_TB) $(SCAN_SHIFT_TABLE) $(RESET_X_BUILD)/cells/L.stamp $(RESET_X_BUILD)/cells/SL.stamp
+	@for input in $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_CHAINS); do \
+	  [ -f $$input ] || { echo "tile-scan-shift: FAIL, no $$input"; exit 1; }; done
+	rm -rf $(SCAN_SHIFT_WORK)
+	mkdir -p $(SCAN_SHIFT_WORK)
+	python3 $(SCAN_SHIFT_TABLE) $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_WORK)/xbar_tile_scan_chains.svh
+	{ echo rtl/xbar_pkg.sv; \
+	  for model in $(RESET_X_RVT) $(RESET_X_MODELS)/empty.v $(RESET_X_BUILD)/cells/L_*.v $(RESET_X_BUILD)/cells/SL_*.v; do \
+	    echo "-v $$model"; done; \
+	  echo $(SCAN_SHIFT_NETLIST); \
+	  echo "+incdir+$(SCAN_SHIFT_WORK)"; \
+	  echo $(SCAN_SHIFT_TB); } > $(SCAN_SHIFT_WORK)/files.f
+	start=$$(date +%s); \
+	  timeout $(SCAN_SHIFT_TIMEOUT) $(SIM) sim -f $(SCAN_SHIFT_WORK)/files.f --top xbar_tile_scan_tb \
+	  --seed $(SCAN_SHIFT_SEED) --threads $(SCAN_SHIFT_THREADS) --build-threads $(SCAN_SHIFT_THREADS) -nospecify \
+	  > $(SCAN_SHIFT_WORK)/sim.log 2>&1; \
+	  status=$$?; grep 'xbar_tile_scan_tb:' $(SCAN_SHIFT_WORK)/sim.log | head -20; \
+	  echo "tile-scan-shift: $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ] || ! grep -q 'xbar_tile_scan_tb: PASS' $(SCAN_SHIFT_WORK)/sim.log; then \
+	    grep -i -E 'error|fatal' $(SCAN_SHIFT_WORK)/sim.log | head -10; \
+	    echo "tile-scan-shift: FAIL, simulator exit $$status, log $(SCAN_SHIFT_WORK)/sim.log"; exit 1; fi
