@@ -47,4 +47,4 @@ signoff: tile tile-views core
 	  --placed-def $(BUILD)/xbar_tile/placed.def --config flow/tile/config.mk \
 	  --synth-netlist $(BUILD)/xbar_tile/synth/xbar_tile.v --chains $(BUILD)/xbar_tile/scan_chains.json \
 	  --lef $(LEFS_ASAP7)
-	$(MAKE) tile-equiv core-reset-x
+	$(MAKE) tile-equiv core-reset-x tile-scan-shift
