@@ -27,7 +27,7 @@ First round
      - blocker
      - While the skid is full, only classes that cannot be over-granted are
        allowed, so classes with credit pass the waiting flit.
-     - Murphi DR-1 property; bench run ``credit_starve``.
+     - Murphi DR-1 property; bench run ``starve`` (control-class wait bound).
    * - DR-2
      - Input 4 has VC0 and VC2 for output 6, class 1. After VC0 is granted,
        the stale head of VC0 kept the request alive and VC0 could be chosen
@@ -59,7 +59,8 @@ First round
      - major
      - ``scan_en`` is registered on phase 0 and retimed once for each
        later phase by a non-scan flop, forced low outside test mode.
-     - Capture-mode timing at both levels and flat; shift simulation.
+     - Test-mode bench (order of effect at the ports); tile shift simulation.
+       Capture timing at the top and flat has not run.
    * - DR-6
      - The shift-clock generator left reset through a synchroniser fed by
        an untimed ``rst_n``, so the tester could not know which
@@ -68,8 +69,8 @@ First round
      - ``rst_n`` is timed against ``test_clk`` in test mode, the
        specification states the first phase-0 edge, and ``rst_n`` stays high
        through shift and capture.
-     - Shift simulation from ``rst_n`` release; shift and capture SDCs
-       under sign-off.
+     - Test-mode bench (first phase-0 edge after ``rst_n``); shift and
+       capture SDCs under the tile's sign-off.
    * - DR-7
      - ``CREDIT_INIT`` written during core reset never took effect, because
        the ``clk`` half of the crossing was held in ``rst_n``.
@@ -77,7 +78,7 @@ First round
      - The ``clk`` half of the crossing and the configuration copy are
        reset by ``presetn`` synchronised into ``clk``. Counts are held at
        ``CREDIT_INIT`` during ``rst_n``.
-     - Bench run ``reset_config``.
+     - Bench run ``credit_init``.
    * - DR-8
      - ``rst_n`` alone in mid-traffic dropped flits and credits, leaving the
        counters above the real buffer space.
@@ -146,7 +147,10 @@ Second round
      - While the skid is full, a class with stop clear is also allowed when
        the output made no match of that class in the previous cycle,
        because its count is then exact.
-     - Murphi models; bench run ``credit_starve``.
+     - Murphi models at depth 1 with a control credit of 1; bench run
+       ``starve`` (skid-full rule for each class in turn, control-class wait
+       bound). No directed bench case at depth 2 with the control class at a
+       count of 1.
    * - R2-3
      - Posted ``CREDIT_INIT`` writes completed before their handshake, so
        software could release ``rst_n`` before the last value reached the
@@ -155,7 +159,7 @@ Second round
      - Every access except ``ID`` completes only after the ``clk`` side has
        taken the write or given the read data. That side is not held in
        ``rst_n``.
-     - Bench run ``reset_config``.
+     - Bench run ``credit_init``.
    * - R2-4
      - With the whole allocator in the centre channel, each end of the
        channel carries about 664 wires against 770 raw tracks. The measured
