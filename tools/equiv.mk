@@ -57,3 +57,22 @@ tile-equiv: $(TILE_EQUIV_NETLIST)
 core-equiv-synth: $(CORE_EQUIV_SYNTH_NETLIST)
 	$(call equiv_check,xbar_core,$(RTL_FILES),$<,$(CORE_EQUIV_STAGES),$(CORE_EQUIV_SYNTH_WORK), \
 	  --blackbox xbar_tile --clock clk --clock pclk --clock test_clk --several-clocks)
+
+# TOP, PLACED
+# The placed top, with its scan chains, port buffers and repair, against the
+# RTL. The tiles stay black boxes, scan_en is held low and scan_out is taken
+# off both sides, as for the tile.
+CORE_PLACED_ODB        ?= $(BUILD)/xbar_core/placed.odb
+CORE_EQUIV_NETLIST     ?= $(EQUIV_BUILD)/xbar_core_placed.v
+CORE_EQUIV_WORK        ?= $(EQUIV_BUILD)/core_placed
+
+.PHONY: core-equiv
+$(EQUIV_BUILD)/xbar_core_placed.v: $(CORE_PLACED_ODB) tools/equiv/write_netlist.tcl
+	mkdir -p $(EQUIV_BUILD)
+	ODB=$(abspath $<) NETLIST=$(abspath $@) $(call pnr_script,tools/equiv/write_netlist.tcl) \
+	  > $(EQUIV_BUILD)/xbar_core_placed.log 2>&1 || { tail -20 $(EQUIV_BUILD)/xbar_core_placed.log; exit 1; }
+
+core-equiv: $(CORE_EQUIV_NETLIST)
+	$(call equiv_check,xbar_core,$(RTL_FILES),$<,$(CORE_EQUIV_STAGES),$(CORE_EQUIV_WORK), \
+	  --blackbox xbar_tile --clock clk --clock pclk --clock test_clk --several-clocks \
+	  --constant scan_en=0 --remove-port scan_out)
