@@ -60,7 +60,10 @@ Result
      - 17.6%
 
 Early sign-off of the placed DEF passes every item it judges (lock, taps,
-sdc, constrained, exceptions), and the floorplan check passes 13 of 13.
+sdc, constrained, exceptions), and the floorplan check passes 13 of 13. The
+placed netlist, with its ten stitched chains (3,600 scan flops), port
+buffers and repair, is proved equal to the RTL with the tiles as black boxes
+and ``scan_en`` held low (``make core-equiv``, 5 s).
 
 Cause
 -----
