@@ -63,7 +63,12 @@ Early sign-off of the placed DEF passes every item it judges (lock, taps,
 sdc, constrained, exceptions), and the floorplan check passes 13 of 13. The
 placed netlist, with its ten stitched chains (3,600 scan flops), port
 buffers and repair, is proved equal to the RTL with the tiles as black boxes
-and ``scan_en`` held low (``make core-equiv``, 5 s).
+and ``scan_en`` held low (``make core-equiv``, 5 s). The four-state reset
+simulation also passes on the placed top with the routed tile netlists: no
+control output is unknown for 500 cycles from the third ``clk`` edge after
+``rst_n`` rises (``make core-reset-x RESET_X_CORE_NETLIST=build/equiv/
+xbar_core_placed.v RESET_X_TILE_NETLIST=build/xbar_tile/final/
+xbar_tile.v``).
 
 Cause
 -----
