@@ -90,5 +90,11 @@ a loop density of 0.55 (-312 ps, 192k overflow). A price of area of 20 gave
 -284 ps. The figures moved by up to 77 ps between two tile views that differed
 by 1 ps, so we read them with about 50 ps of margin.
 
-Not run: the clock tree, detailed route, shift and capture timing on the
-layout, and any whole sign-off of the top.
+Shift and capture timed on the same placed top with ideal clocks (``make
+core-place-modes``) show no setup or hold violation: the worst setup slack
+is +214 ps on the ``presetn`` bound into its ``clk`` synchroniser, and hold
++9.2 ps at FF. Without clock trees this says nothing of the phase trees'
+insertion delays (design review R3-9).
+
+Not run: the clock tree, detailed route, shift and capture timing with
+propagated clocks, and any whole sign-off of the top.

@@ -84,3 +84,17 @@ $(CORE_BUILD)/placed.odb: $(CORE_BUILD)/floorplan.odb $(call content_stamp,xbar_
 	DB=$(ROOT)/$@ REPORT_DIR=$(ROOT)/$(CORE_BUILD)/reports FASTROUTE_TCL=$(ROOT)/flow/core/fastroute.tcl \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	  $(call pnr_script,flow/core/route_check.tcl) > $(CORE_BUILD)/reports/placed_route.log
+
+# TEST MODES AT PLACEMENT
+# Shift and capture timed on the placed top with ideal clocks, one report
+# folder per mode.
+.PHONY: core-place-modes
+core-place-modes: $(CORE_BUILD)/placed.odb
+	for mode in shift capture; do \
+	  mkdir -p $(CORE_BUILD)/reports_$$mode; \
+	  DB=$(ROOT)/$< SDC=$(ROOT)/constraints/xbar_core_$$mode.sdc REPORT_DIR=$(ROOT)/$(CORE_BUILD)/reports_$$mode \
+	    SLOW_LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
+	    FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" \
+	    SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	    $(call pnr_script,flow/core/report_timing.tcl) > $(CORE_BUILD)/reports_$$mode/placed_timing.log || exit 1; \
+	done
