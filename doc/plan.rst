@@ -438,6 +438,45 @@ carries a cycle-accurate reference model and compares ``gnt_*`` and ``out_*``
 with it every cycle, beside a scoreboard of tagged flits and a credit ledger.
 The tile commands are internal to the top, and the bench does not reach
 inside the design, so they are checked through the flit slices that every
-tile delivers. The runs are listed in the README. The credit stop and skid
-rules are also model-checked (``make model``), and the netlists are checked by
-equivalence and by a four-state reset simulation.
+tile delivers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 72
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - Every input backlogged over at least two VCs with uniform random
+       destinations and classes, then full load (0.5 flits per cycle per
+       input) with bounded queues; prints the throughput and the power
+       window
+   * - ``starve``
+     - Small ``CREDIT_INIT`` and withheld credits with control traffic; both
+       skid entries of every output filled, each class in turn held back by
+       the skid-full rule, both waiting flits credited together or the
+       younger first; release bound and control-class wait
+   * - ``priority``
+     - Strict priority of the control class and weighted round robin,
+       including turns of 16 at weight 15
+   * - ``vc_pair``
+     - Two VCs of one input with the same output and class, and a sweep of
+       the VC choice over every input, VC and output
+   * - ``reset_core``, ``reset_apb``, ``reset_both``
+     - Each reset alone in mid-traffic at its minimum length and both
+       together, with an access in the first cycle after each
+   * - ``reset_xfer``
+     - Each reset asserted in each cycle of an APB handshake
+   * - ``credit_init``
+     - ``CREDIT_INIT`` written while the core is in reset, then released
+   * - ``apb``
+     - Every register, error responses and snapshots
+   * - ``random``
+     - Random traffic, credits and configuration
+   * - ``test_mode``
+     - A bench of its own: phase order, the first edges after ``rst_n`` and
+       the ``scan_en`` retiming, seen at the ports
+
+The credit stop and skid rules are also model-checked (``make model``), and
+the netlists are checked by equivalence, a four-state reset simulation and
+a scan shift simulation of the tile.
