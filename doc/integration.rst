@@ -27,6 +27,9 @@ Views
    * - Tile scan chains
      - ``make tile-place``
      - ``build/xbar_tile/scan_chains.json``
+   * - Tile IR maps at full load
+     - ``scripts/ir_map.py`` on the sign-off's ir tables
+     - ``doc/images/xbar_tile_ir_vdd.png``, ``xbar_tile_ir_vss.png``
    * - Top database, GDS, LEF, Liberty, SPEF, SDC
      - not yet built
      - 

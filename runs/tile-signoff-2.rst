@@ -110,3 +110,19 @@ in the order the checks finished):
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS xbar_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+IR maps
+-------
+
+``scripts/ir_map.py`` draws the worst drop in each 0.5 um square from the ir
+check's per-pin voltages (``build/signoff/xbar_tile/ir/VDD.voltage.csv`` and
+``VSS.voltage.csv`` of the run above), with the 0.48% limit at the top of the
+colour scale (red). The worst drop is 1.74 mV (0.249%) on VDD and 1.61 mV
+(0.230%) on VSS, at the typical corner's 0.7 V. Black squares hold no pin.
+Maps for the shift windows have not been made.
+
+.. image:: ../doc/images/xbar_tile_ir_vdd.png
+   :alt: VDD drop of the tile at full load
+
+.. image:: ../doc/images/xbar_tile_ir_vss.png
+   :alt: VSS rise of the tile at full load
