@@ -42,9 +42,19 @@ LEFS_ASAP7 = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 
 signoff: tile tile-views core
 	signoff run signoff/xbar_tile.toml -j 4 --out $(BUILD)/signoff/xbar_tile
+	$(MAKE) tile-ir-maps
 	signoff run signoff/xbar_core.toml -j 4 --out $(BUILD)/signoff/xbar_core
 	python3 scripts/check_floorplan.py --level tile --floorplan-def $(BUILD)/xbar_tile/floorplan.def \
 	  --placed-def $(BUILD)/xbar_tile/placed.def --config flow/tile/config.mk \
 	  --synth-netlist $(BUILD)/xbar_tile/synth/xbar_tile.v --chains $(BUILD)/xbar_tile/scan_chains.json \
 	  --lef $(LEFS_ASAP7)
 	$(MAKE) tile-equiv core-reset-x tile-scan-shift
+
+# IR MAPS
+# Drawn from the tile sign-off's ir tables at the typical corner's supply.
+tile-ir-maps:
+	python3 scripts/ir_map.py --voltages $(BUILD)/signoff/xbar_tile/ir/VDD.voltage.csv --supply 0.7 \
+	  --limit-pct 0.48 --output doc/images/xbar_tile_ir_vdd.png
+	python3 scripts/ir_map.py --voltages $(BUILD)/signoff/xbar_tile/ir/VSS.voltage.csv --supply 0.7 \
+	  --ground --limit-pct 0.48 --output doc/images/xbar_tile_ir_vss.png
+
