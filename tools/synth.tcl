@@ -1,8 +1,8 @@
 # ARGUMENTS
 set options [dict create -blackbox {} -vt {RVT LVT SLVT} -threads 4 -max_slvt_pct 28 \
-  -platform $::env(FLOW_HOME)/platforms/asap7]
+  -effort medium -platform $::env(FLOW_HOME)/platforms/asap7]
 foreach {name value} $argv {
-  if {$name ni {-top -rtl -sdc -out -blackbox -vt -threads -max_slvt_pct -platform}} {
+  if {$name ni {-top -rtl -sdc -out -blackbox -vt -threads -max_slvt_pct -effort -platform}} {
     error "synth.tcl: unknown option $name"
   }
   dict set options $name $value
@@ -62,10 +62,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-read_sdc -read_dir /opt/signoff [dict get $options -sdc]
+# Later files add to the first, such as a synthesis-only allowance.
+foreach sdc [dict get $options -sdc] {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 # SYNTHESIS
-synthesize -stages $out/stages
+synthesize -effort [dict get $options -effort] -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 5 > $out/paths.txt

@@ -2,9 +2,9 @@
 SYNTH         := gatesyn
 SYNTH_THREADS := 4
 
-# $(call synthesize,TOP,RTL FILES,SDC,OUTPUT FOLDER,BLACK BOXES)
-synthesize = $(SYNTH) tools/synth.tcl -top $(1) -rtl "$(2)" -sdc $(3) -out $(4) \
-  -blackbox "$(5)" -threads $(SYNTH_THREADS)
+# $(call synthesize,TOP,RTL FILES,SDC FILES,OUTPUT FOLDER,BLACK BOXES[,EFFORT])
+synthesize = $(SYNTH) tools/synth.tcl -top $(1) -rtl "$(2)" -sdc "$(3)" -out $(4) \
+  -blackbox "$(5)" -threads $(SYNTH_THREADS) $(if $(6),-effort $(6))
 
 # PLACE AND ROUTE
 PNR         := laypnr
