@@ -72,7 +72,7 @@ def build(tmp_path, pins=None, masters=None, chains=None, settings=None, logic_c
         chains = [names[i * 300:(i + 1) * 300] for i in range(12)]
     (tmp_path / "chains.json").write_text(json.dumps(
         {"chains": [{"length": len(chain), "flops": [[flop, 0] for flop in chain]} for chain in chains]}))
-    config = settings or "export TILE_UTILIZATION = 50\nexport MAX_ROUTING_LAYER = M6\n"
+    config = settings or "export TILE_UTILIZATION = 50\nexport MAX_ROUTING_LAYER = M5\n"
     (tmp_path / "config.mk").write_text(config)
     (tmp_path / "cells.lef").write_text(
         "MACRO SDFHx1_ASAP7_75t_R\n  SIZE 1.188 BY 0.27 ;\nEND SDFHx1_ASAP7_75t_R\n"

@@ -38,8 +38,10 @@ export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/post_floorplan.tcl
 export TAPCELL_TCL        = $(TILE_FLOW_DIR)/tapcell.tcl
 export TILE_TAP_DISTANCE  = 25
 export PDN_TCL            = $(TILE_FLOW_DIR)/pdn.tcl
+# Signals stay on M2 to M5 and M6 holds only the straps, so that the top can
+# run its east-west wires over the tiles between them.
 export MIN_ROUTING_LAYER  = M2
-export MAX_ROUTING_LAYER  = M6
+export MAX_ROUTING_LAYER  = M5
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.65

@@ -191,7 +191,7 @@ $(TILE_VIEWS)/xbar_tile.sdc: $(TILE_SDC)
 
 $(TILE_VIEWS)/xbar_tile.lef: $(TILE_FINAL)/xbar_tile.def flow/common/write_abstract.tcl
 	mkdir -p $(TILE_VIEWS)
-	ODB=$(TILE_FINAL)/xbar_tile.odb LEF=$@ PINS=$(TILE_VIEWS)/xbar_tile_pins.txt \
+	ODB=$(TILE_FINAL)/xbar_tile.odb LEF=$@ PINS=$(TILE_VIEWS)/xbar_tile_pins.txt OPEN_LAYER=M6 DEF=$(TILE_FINAL)/xbar_tile.def \
 	  $(call pnr_script,flow/common/write_abstract.tcl) > $(TILE_VIEWS)/abstract.log 2>&1 \
 	  || { tail -20 $(TILE_VIEWS)/abstract.log; exit 1; }
 
