@@ -20,9 +20,11 @@ module xbar_out_sched import xbar_pkg::*; (
   logic [CLASS_BITS-1:0]                 wrr_class;            // 1 to 3
   logic [WEIGHT_BITS-1:0]                wrr_count;
 
-  logic [NUM_CLASSES-1:0]                last_class;           // class matched in the previous cycle
+  logic [NUM_CLASSES-1:0]                last_class;           // one-hot class matched in the previous cycle
+  logic [NUM_PORTS-1:0]                  last_input;           // one-hot input offered in the previous cycle
   logic [NUM_CLASSES-1:0]                allowed;
   logic [NUM_CLASSES-1:0][NUM_PORTS-1:0] eligible;
+  logic [NUM_CLASSES-1:0][NUM_PORTS-1:0] request_pick;
   logic [NUM_CLASSES-1:0][NUM_PORTS-1:0] pick;
   logic [NUM_CLASSES-1:0]                class_any;
   logic [NUM_CLASSES-1:0]                class_ahead;          // an earlier data class has requests
@@ -33,13 +35,6 @@ module xbar_out_sched import xbar_pkg::*; (
   logic [NUM_CLASSES-1:0][WEIGHT_BITS:0]      turn;            // matches in the turn, this one included
   logic [NUM_CLASSES-1:0][CLASS_BITS-1:0]     wrr_class_after;
   logic [NUM_CLASSES-1:0][WEIGHT_BITS-1:0]    wrr_count_after;
-
-  // LAST MATCH
-  always_comb begin
-    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-      last_class[class_index] = match_valid && (match_class == CLASS_BITS'(class_index));
-    end
-  end
 
   // CLASS ALLOWED
   // A class that may be over-granted is held back only while the skid of
@@ -55,22 +50,27 @@ module xbar_out_sched import xbar_pkg::*; (
   // arbiters' inputs.
   always_comb begin
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        eligible[class_index][port] = request[class_index][port] && !(last_class[class_index] && (match_input == PORT_BITS'(port)));
-      end
+      eligible[class_index] = request[class_index] & ~({NUM_PORTS{last_class[class_index]}} & last_input);
       class_any[class_index] = allowed[class_index] && (|eligible[class_index]);
     end
   end
 
   // CLASS ARBITERS
+  // The arbiters take the registered requests and the last match is masked
+  // from their picks. The pointer of the class matched last stands just past
+  // the input matched, so that input comes last in the order and is picked
+  // only when it is the one request. Masking the pick is then the same as
+  // masking the request, and the arbiters start from registers alone.
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_class
     xbar_rr_pick #(
       .POINTER_BITS (PORT_BITS)
     ) u_pick (
-      .request (eligible[class_index]),
+      .request (request[class_index]),
       .pointer (rr_ptr[class_index]),
-      .grant   (pick[class_index])
+      .grant   (request_pick[class_index])
     );
+
+    assign pick[class_index] = request_pick[class_index] & ~({NUM_PORTS{last_class[class_index]}} & last_input);
   end
 
   // CLASS CHOICE
@@ -137,6 +137,7 @@ module xbar_out_sched import xbar_pkg::*; (
       wrr_class <= CLASS_BITS'(1);
       wrr_count <= '0;
       match_valid <= 1'b0;
+      last_class <= '0;
     end else begin
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         if (accepted && offer_class[class_index]) begin
@@ -150,13 +151,16 @@ module xbar_out_sched import xbar_pkg::*; (
         end
       end
       match_valid <= accepted;
+      last_class <= {NUM_CLASSES{accepted}} & offer_class;
     end
   end
 
-  // The matched input and class are read only with match_valid.
+  // The matched input and class are read only with match_valid. The one-hot
+  // copies spare the loop a decode.
   always_ff @(posedge clk) begin
     match_input <= offer_input;
     match_class <= offer_class_index;
+    last_input <= offer;
   end
 
 endmodule
