@@ -38,8 +38,12 @@ core: core-place
 # SYNTHESIS
 core-synth: $(CORE_NETLIST)
 
-$(CORE_NETLIST): $(call content_stamp,xbar_core-synth,$(RTL_FILES) constraints/xbar_core_func.sdc tools/synth.tcl)
-	$(call synthesize,xbar_core,$(RTL_FILES),constraints/xbar_core_func.sdc,$(CORE_BUILD)/synth,xbar_tile)
+# The synthesis-only allowance for the loop's wires comes after the
+# functional constraints, at high effort.
+CORE_SYNTH_SDC := constraints/xbar_core_func.sdc constraints/xbar_core_synth.sdc
+
+$(CORE_NETLIST): $(call content_stamp,xbar_core-synth,$(RTL_FILES) $(CORE_SYNTH_SDC) tools/synth.tcl tools/tools.mk)
+	$(call synthesize,xbar_core,$(RTL_FILES),$(CORE_SYNTH_SDC),$(CORE_BUILD)/synth,xbar_tile,high)
 
 # FLOORPLAN
 # The flow starts from our netlist, so its synthesis results are put in place
