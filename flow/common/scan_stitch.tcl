@@ -272,3 +272,6 @@ puts $file "\}"
 close $file
 
 utl::info FLW 918 "scan stitch: $total flops in $count chains of $shortest to $longest, written to $::scan_chain_file"
+
+# The new port buffers join the supplies by the grid's connection rules.
+global_connect

@@ -5,14 +5,26 @@ if {![info exists ::scan_nonscan]} { set ::scan_nonscan {} }               ;# in
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set enable_term [$block findBTerm $::scan_enable_port]
-if {$enable_term eq "NULL"} {
-  utl::error FLW 901 "scan swap: no port $::scan_enable_port"
-}
-set enable_net [$enable_term getNet]
-if {$enable_net eq "NULL"} {
-  set enable_net [odb::dbNet_create $block $::scan_enable_port]
-  $enable_term connect $enable_net
+# A level whose enable is retimed takes it from the net on an instance pin
+# ({INSTANCE PIN} in ::scan_enable_pin) rather than from the port.
+if {[info exists ::scan_enable_pin]} {
+  lassign $::scan_enable_pin enable_inst enable_pin
+  set inst [$block findInst $enable_inst]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $enable_pin]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 902 "scan swap: no net on $enable_inst/$enable_pin"
+  }
+  set enable_net [$iterm getNet]
+} else {
+  set enable_term [$block findBTerm $::scan_enable_port]
+  if {$enable_term eq "NULL"} {
+    utl::error FLW 901 "scan swap: no port $::scan_enable_port"
+  }
+  set enable_net [$enable_term getNet]
+  if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block $::scan_enable_port]
+    $enable_term connect $enable_net
+  }
 }
 
 # FLOPS TO SWAP
