@@ -46,6 +46,28 @@ def write_png(path, pixels):
                            chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+def draw_map(xs, ys, drops, limit_v, bin_um, output, areas=()):
+    """Write the map of the worst drop in each bin; areas are (x0, y0, x1, y1, drop) painted whole."""
+    right = max([xs.max() if len(xs) else 0.0] + [area[2] for area in areas])
+    top = max([ys.max() if len(ys) else 0.0] + [area[3] for area in areas])
+    columns = int(np.ceil(right / bin_um)) + 1
+    rows = int(np.ceil(top / bin_um)) + 1
+    grid = np.full((rows, columns), np.nan)
+    for x0, y0, x1, y1, drop in areas:
+        row_slice = slice(rows - 1 - int(y1 / bin_um), rows - int(y0 / bin_um))
+        column_slice = slice(int(x0 / bin_um), int(x1 / bin_um) + 1)
+        grid[row_slice, column_slice] = np.fmax(grid[row_slice, column_slice], drop)
+    column = (xs / bin_um).astype(int)
+    row = rows - 1 - (ys / bin_um).astype(int)
+    np.fmax.at(grid, (row, column), drops)
+
+    pixels = colour(np.nan_to_num(grid, nan=0.0) / limit_v)
+    pixels[np.isnan(grid)] = 0
+    scale = max(1, 400 // max(rows, columns))
+    pixels = pixels.repeat(scale, axis=0).repeat(scale, axis=1)
+    write_png(output, pixels)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--voltages", required=True, help="NET.voltage.csv of the sign-off's ir check")
@@ -62,19 +84,7 @@ def main():
         print(f"ir_map: FAIL, {error}")
         sys.exit(1)
 
-    columns = int(np.ceil(xs.max() / args.bin_um)) + 1
-    rows = int(np.ceil(ys.max() / args.bin_um)) + 1
-    grid = np.full((rows, columns), np.nan)
-    column = (xs / args.bin_um).astype(int)
-    row = rows - 1 - (ys / args.bin_um).astype(int)
-    np.fmax.at(grid, (row, column), drops)
-
-    limit_v = args.supply * args.limit_pct / 100.0
-    pixels = colour(np.nan_to_num(grid, nan=0.0) / limit_v)
-    pixels[np.isnan(grid)] = 0
-    scale = max(1, 400 // max(rows, columns))
-    pixels = pixels.repeat(scale, axis=0).repeat(scale, axis=1)
-    write_png(args.output, pixels)
+    draw_map(xs, ys, drops, args.supply * args.limit_pct / 100.0, args.bin_um, args.output)
 
     worst = drops.max()
     print(f"ir_map: {len(drops)} pins, worst drop {worst * 1000:.2f} mV "
