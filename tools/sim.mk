@@ -90,3 +90,68 @@ tile-scan-shift: $(SCAN_SHIFT_TB) $(SCAN_SHIFT_TABLE) $(RESET_X_BUILD)/cells/L.s
 	  if [ $$status -ne 0 ] || ! grep -q 'xbar_tile_scan_tb: PASS' $(SCAN_SHIFT_WORK)/sim.log; then \
 	    grep -i -E 'error|fatal' $(SCAN_SHIFT_WORK)/sim.log | head -10; \
 	    echo "tile-scan-shift: FAIL, simulator exit $$status, log $(SCAN_SHIFT_WORK)/sim.log"; exit 1; fi
+
+# CORE SCAN SHIFT TEST
+# The top and its eight tiles leave rst_n in test mode on the shift phases of
+# the top's own generator. All 106 chains shift together, capture once and
+# shift the result out, from X.
+SCAN_CORE_BUILD   := $(BUILD)/scan_core
+SCAN_CORE_TB      := tests/scan_shift/xbar_core_scan_tb.sv
+SCAN_CORE_TABLE   := tests/scan_shift/write_core_chain_table.py
+SCAN_CORE_SEED    := 1
+SCAN_CORE_THREADS := 4
+SCAN_CORE_TIMEOUT := 1800
+
+# Netlists, chain files and the work folder can be set on the command line,
+# for a run on a snapshot or a changed copy.
+SCAN_CORE_NETLIST      ?= $(BUILD)/xbar_core/final/xbar_core.v
+SCAN_CORE_TILE_NETLIST ?= $(BUILD)/xbar_tile/final/xbar_tile.v
+SCAN_CORE_CHAINS       ?= $(BUILD)/xbar_core/scan_chains.json
+SCAN_CORE_TILE_CHAINS  ?= $(BUILD)/xbar_tile/scan_chains.json
+SCAN_CORE_WORK         ?= $(SCAN_CORE_BUILD)/run
+
+# CELL MODELS
+# Copies of the kit models for all three Vts, with a clock-to-output delay
+# (ns) on every flop and latch output, so that a flop whose zero-delay clock
+# passes fewer buffers cannot hand its new value to a flop of the same edge.
+# The clock gates get none, so gated clocks stay on their edge.
+SCAN_CORE_CLOCK_TO_Q := 0.01
+
+.PHONY: core-scan-shift
+
+# The netlists and chain files are checked for, not made, so that the test
+# never starts the layout flow.
+core-scan-shift: $(SCAN_CORE_TB) $(SCAN_CORE_TABLE) $(SCAN_SHIFT_TABLE) $(RESET_X_RVT)
+	@for input in $(SCAN_CORE_NETLIST) $(SCAN_CORE_TILE_NETLIST) $(SCAN_CORE_CHAINS) $(SCAN_CORE_TILE_CHAINS); do \
+	  [ -f $$input ] || { echo "core-scan-shift: FAIL, no $$input"; exit 1; }; done
+	rm -rf $(SCAN_CORE_WORK)
+	mkdir -p $(SCAN_CORE_WORK)/cells
+	for vt in R L SL; do \
+	  for model in $(RESET_X_RVT); do \
+	    if [ $$vt = R ]; then keep=; else keep='/^primitive/,/^endprimitive/d'; fi; \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e "$$keep" \
+	      -e 's/^\(\s*buf\) (\(QN\?\), \(int_fwire_IQN\?\));/\1 #($(SCAN_CORE_CLOCK_TO_Q)) (\2, \3);/' $$model \
+	      > $(SCAN_CORE_WORK)/cells/$${vt}_$$(basename $$model) || exit 1; \
+	  done; \
+	done
+	[ $$(grep -c 'buf #($(SCAN_CORE_CLOCK_TO_Q))' $(SCAN_CORE_WORK)/cells/R_*SEQ*.v) -gt 0 ] \
+	  || { echo "core-scan-shift: FAIL, no flop output delayed in the cell models"; exit 1; }
+	python3 $(SCAN_CORE_TABLE) $(SCAN_CORE_TILE_CHAINS) $(SCAN_CORE_CHAINS) $(SCAN_CORE_WORK)/xbar_core_scan_chains.svh \
+	  --tile-netlist $(SCAN_CORE_TILE_NETLIST) --core-netlist $(SCAN_CORE_NETLIST) \
+	  || { echo "core-scan-shift: FAIL, chain table"; exit 1; }
+	{ echo rtl/xbar_pkg.sv; \
+	  for model in $(SCAN_CORE_WORK)/cells/R_*.v $(RESET_X_MODELS)/empty.v $(SCAN_CORE_WORK)/cells/L_*.v $(SCAN_CORE_WORK)/cells/SL_*.v; do \
+	    echo "-v $$model"; done; \
+	  echo "-v $(SCAN_CORE_TILE_NETLIST)"; \
+	  echo $(SCAN_CORE_NETLIST); \
+	  echo "+incdir+$(SCAN_CORE_WORK)"; \
+	  echo $(SCAN_CORE_TB); } > $(SCAN_CORE_WORK)/files.f
+	start=$$(date +%s); \
+	  timeout $(SCAN_CORE_TIMEOUT) $(SIM) sim -f $(SCAN_CORE_WORK)/files.f --top xbar_core_scan_tb \
+	  --seed $(SCAN_CORE_SEED) --threads $(SCAN_CORE_THREADS) --build-threads $(SCAN_CORE_THREADS) -nospecify \
+	  > $(SCAN_CORE_WORK)/sim.log 2>&1; \
+	  status=$$?; grep 'xbar_core_scan_tb:' $(SCAN_CORE_WORK)/sim.log | head -30; \
+	  echo "core-scan-shift: $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ] || ! grep -q 'xbar_core_scan_tb: PASS capture' $(SCAN_CORE_WORK)/sim.log; then \
+	    grep -i -E 'error|fatal' $(SCAN_CORE_WORK)/sim.log | head -10; \
+	    echo "core-scan-shift: FAIL, simulator exit $$status, log $(SCAN_CORE_WORK)/sim.log"; exit 1; fi
