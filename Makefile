@@ -25,6 +25,8 @@ include flow/tile/tile.mk
 -include flow/core/core.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/ir.mk
+include tools/checks.mk
 
 # LANDING CHECKS
 test:
