@@ -56,7 +56,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CORE_FLOW_DIR)regions.tcl
 export LOOP_DENSITY           = 0.68
 export CONTROL_DENSITY        = 0.60
 export DONT_BUFFER_PORTS      = 1
-export PRE_GLOBAL_PLACE_TCL   = $(CORE_FLOW_DIR)port_buffers.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(CORE_FLOW_DIR)pre_global_place.tcl
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
 export CONTROL_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export PORT_BUFFER_ROWS       = 6
@@ -67,9 +67,47 @@ export POST_GLOBAL_PLACE_TCL  = $(CORE_FLOW_DIR)stitch.tcl
 export SCAN_CHAINS_FILE       = $(CORE_BUILD)/scan_chains.json
 
 # ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL     = $(CORE_FLOW_DIR)fastroute.tcl
 
 export SKIP_REPORT_METRICS = 1
-export HOLD_SLACK_MARGIN   = 0.02
+export HOLD_SLACK_MARGIN   = 5
+
+# CLOCK TREE
+# The tree builder balances the top's flops against the tiles' clock pins,
+# whose insertion delays come from the tiles' timing views. Timing is
+# repaired in the hook, once the port budgets can follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+# LVT buffers keep the trees' insertion delay, and with it the derated
+# skew between far branches, low. The tree builder spends no skew on
+# purpose. It balances the tiles' clock pins against their insertion delays
+# from the timing views, so that the flops inside the tiles and the top's
+# flops see the clock together and the flit inputs, which pass straight to
+# the tiles, meet hold without buffers.
+export CORE_CTS_MAX_SKEW      = 40
+export CORE_CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS               = -repair_clock_nets -may_skew 0 \
+  -buf_list {$(CORE_CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
+  $(if $(PNR_CTS_SKEW_OPTION),$(PNR_CTS_SKEW_OPTION) $(CORE_CTS_MAX_SKEW))
+export PRE_CTS_TCL            = $(CORE_FLOW_DIR)pre_cts.tcl
+export POST_CTS_TCL           = $(CORE_FLOW_DIR)post_cts.tcl
+export CORE_HOLD_MARGIN       = 5
+# Hold repair may add buffers up to this share of the cells in each call.
+# Beyond it the buffers crowd the loop's channels and cost more setup than
+# the hold that they mend.
+export CORE_HOLD_BUFFER_PCT   = 10
+export CORE_FUNC_SDC          = $(CORE_ROOT)/constraints/xbar_core_func.sdc
+export CORE_SHIFT_SDC         = $(CORE_ROOT)/constraints/xbar_core_shift.sdc
+export CORE_CAPTURE_SDC       = $(CORE_ROOT)/constraints/xbar_core_capture.sdc
+
+# GLOBAL AND DETAILED ROUTE
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(CORE_FLOW_DIR)post_global_route.tcl
+export OR_SEED                 = 1
+
+# FINAL
+# The tiles' layouts are merged into the top's GDS.
+export ADDITIONAL_GDS = $(TILE_GDS)

@@ -10,6 +10,7 @@ CORE_SDC_FILES := constraints/xbar_core_func.sdc constraints/xbar_core_shift.sdc
 TILE_LEF      ?= $(TILE_VIEWS)/xbar_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/xbar_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/xbar_tile_fast.lib
+TILE_GDS      ?= $(TILE_FINAL)/xbar_tile.gds
 
 CORE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/core/config.mk \
   WORK_HOME=$(ROOT)/$(CORE_BUILD)/orfs \
@@ -17,13 +18,14 @@ CORE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/core/config.mk \
   CORE_NETLIST=$(ROOT)/$(CORE_NETLIST) \
   TILE_LEF=$(abspath $(TILE_LEF)) \
   TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) \
-  TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST))
+  TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST)) \
+  TILE_GDS=$(abspath $(TILE_GDS))
 
 CORE_FLOORPLAN_INPUTS := flow/core/config.mk flow/core/geometry.tcl flow/core/floorplan.tcl \
   flow/core/macros.tcl flow/core/pins.tcl flow/core/taps.tcl flow/core/pdn.tcl flow/core/bumps.tcl \
   flow/core/fastroute.tcl flow/core/scan.tcl flow/common/scan_swap.tcl $(CORE_SDC_FILES)
 CORE_TILE_VIEWS := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
-CORE_PLACE_INPUTS := flow/core/regions.tcl flow/core/port_buffers.tcl flow/core/stitch.tcl flow/common/scan_stitch.tcl \
+CORE_PLACE_INPUTS := flow/core/regions.tcl flow/core/pre_global_place.tcl flow/core/port_buffers.tcl flow/core/clock_cells.tcl flow/core/stitch.tcl flow/common/scan_stitch.tcl \
   flow/core/repair.tcl
 # The platform's barred cells and the flops without a scan twin. Scan flops
 # stay free, so that repair can size them.
@@ -102,3 +104,60 @@ core-place-modes: $(CORE_BUILD)/placed.odb
 	    SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	    $(call pnr_script,flow/core/report_timing.tcl) > $(CORE_BUILD)/reports_$$mode/placed_timing.log || exit 1; \
 	done
+
+# CLOCK TREE
+# The flow's tree step starts from the repaired placement. The hook repairs
+# setup and hold in the functional mode, hold in shift, and the scan enable
+# trees in capture.
+CORE_CTS_INPUTS := flow/core/pre_cts.tcl flow/core/post_cts.tcl flow/core/repair_modes.tcl $(CORE_SDC_FILES)
+
+.PHONY: core-cts core-grt core-route core-final
+core-cts: $(CORE_RESULTS)/4_cts.odb
+
+$(CORE_RESULTS)/4_cts.odb: $(CORE_BUILD)/placed.odb $(call content_stamp,xbar_core-cts,$(CORE_CTS_INPUTS) flow/core/config.mk)
+	cp $(CORE_BUILD)/placed.odb $(CORE_RESULTS)/3_place.odb
+	cp constraints/xbar_core_func.sdc $(CORE_RESULTS)/3_place.sdc
+	$(CORE_FLOW) do-cts
+	mkdir -p $(CORE_BUILD)/reports
+	DB_IN=$(ROOT)/$@ DB_OUT=$(ROOT)/$@ LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" \
+	  SHIFT_SDC=$(ROOT)/constraints/xbar_core_shift.sdc CAPTURE_SDC=$(ROOT)/constraints/xbar_core_capture.sdc \
+	  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl DONT_USE_CELLS="$(CORE_DONT_USE)" HOLD_MARGIN=5 HOLD_BUFFER_PCT=10 \
+	  $(call pnr_script,flow/core/repair_modes.tcl) > $(CORE_BUILD)/reports/cts_modes.log
+
+# GLOBAL ROUTE
+core-grt: $(CORE_RESULTS)/5_1_grt.odb
+
+$(CORE_RESULTS)/5_1_grt.odb: $(CORE_RESULTS)/4_cts.odb $(call content_stamp,xbar_core-grt,flow/core/post_global_route.tcl flow/core/fastroute.tcl)
+	$(CORE_FLOW) do-5_1_grt
+
+# DETAILED ROUTE, FILL AND FINAL DATABASE
+# The stock steps route, fill, extract and write the database, DEF,
+# netlist, SPEF and the GDS with the tiles' layouts merged.
+core-route: $(CORE_RESULTS)/5_2_route.odb
+
+$(CORE_RESULTS)/5_2_route.odb: $(CORE_RESULTS)/5_1_grt.odb
+	$(CORE_FLOW) do-5_2_route
+
+$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_2_route.odb
+	$(CORE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(CORE_RESULTS)/6_final.odb: $(CORE_RESULTS)/5_route.odb
+	$(CORE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/6_final.odb $(TILE_GDS)
+	$(CORE_FLOW) do-gds
+
+CORE_FINAL := $(CORE_BUILD)/final
+core-final: $(CORE_FINAL)/xbar_core.def $(CORE_FINAL)/xbar_core.gds
+
+$(CORE_FINAL)/xbar_core.def: $(CORE_RESULTS)/6_final.odb
+	mkdir -p $(CORE_FINAL)
+	cp $(CORE_RESULTS)/6_final.odb $(CORE_FINAL)/xbar_core.odb
+	cp $(CORE_RESULTS)/6_final.def $@
+	cp $(CORE_RESULTS)/6_final.v $(CORE_FINAL)/xbar_core.v
+	cp $(CORE_RESULTS)/6_final.spef $(CORE_FINAL)/xbar_core.spef
+
+$(CORE_FINAL)/xbar_core.gds: $(CORE_RESULTS)/6_final.gds flow/common/gds_pins.py
+	mkdir -p $(CORE_FINAL)
+	$(PYTHON_EXE) flow/common/gds_pins.py $< $@ > $(CORE_FINAL)/gds_pins.log 2>&1 \
+	  || { tail -20 $(CORE_FINAL)/gds_pins.log; exit 1; }

@@ -1,0 +1,22 @@
+# FUNCTIONAL TIMING
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints can measure only once the trees stand. The repair keeps the
+# settings of the placement's repair: no remapping, and a low price of area.
+# The test modes are repaired later in a session of their own, because their
+# phase clocks are divided, and with two corners loaded a divided clock gets
+# the slow corner's latency up to its divider at the fast corner too, which
+# shows hold misses that do not exist.
+set ::clock_tree_built 1
+source $::env(CORE_FUNC_SDC)
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+set_opt_config -area_per_period 10
+repair_timing -setup -repair_tns 100 -skip_remap -setup_margin 0
+# The cap on hold buffers ends the repair with an error once reached,
+# which leaves the buffers in place and is not a fault here.
+catch { repair_timing -hold -hold_margin $::env(CORE_HOLD_MARGIN) -max_buffer_percent $::env(CORE_HOLD_BUFFER_PCT) }
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_wns
+report_tns

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] clock_cells.tcl]

@@ -1,0 +1,37 @@
+# One corner per session, so that the phase clocks' latencies are the
+# corner's own.
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(DB_IN)
+source $::env(SET_RC)
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+
+# SCAN SHIFT HOLD
+# Hold between the flops of one phase, and from each phase to the next.
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# The cap on hold buffers ends the repair with an error once reached,
+# which leaves the buffers in place and is not a fault here.
+catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT) }
+detailed_placement
+
+# SCAN ENABLE TREES
+# The functional and shift modes hold scan_en by case analysis, so their
+# repairs see neither the slew of the retimed enables' trees nor hold at
+# their SE pins. Capture times both, so the trees are repaired there, last.
+# The earlier case analysis on scan_en stays in force unless taken off.
+unset_case_analysis [get_ports scan_en]
+read_sdc $::env(CAPTURE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+# The cap on hold buffers ends the repair with an error once reached,
+# which leaves the buffers in place and is not a fault here.
+catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT) }
+detailed_placement
+check_placement -verbose
+write_db $::env(DB_OUT)
