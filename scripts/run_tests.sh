@@ -30,8 +30,8 @@ LEFS="$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $FLOW_HOME/
 step check-tests python3 -m pytest -q tests
 
 # FUNCTION
-step tile-function signoff run signoff/xbar_tile.toml --only lock,design,bench,mutants --out build/ci/tile-function
-step core-function signoff run signoff/xbar_core.toml --only lock,design,bench,mutants --out build/ci/core-function
+step tile-function signoff run signoff/xbar_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile-function
+step core-function signoff run signoff/xbar_core.toml --only lock,design,bench,coverage,mutants --out build/ci/core-function
 
 # TILE FLOW THROUGH PLACEMENT
 step tile-place make tile-floorplan tile-place
