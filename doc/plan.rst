@@ -251,8 +251,10 @@ The die is a strip between the two port-block rows. The eight tiles sit in
 one row, each spanning the strip's height, so each tile's north edge faces
 ports 0 to 7 and its south edge ports 8 to 15. The top has four channels:
 north and south along the whole length, a centre channel between
-``u_tile3`` and ``u_tile4``, and a west channel for the APB, clock and scan
-pins, the shift-clock generator and the clock muxes.
+``u_tile3`` and ``u_tile4``, two inner channels beside it for the
+allocation loop, and a west channel for the APB, clock and scan pins. The
+clock muxes sit in the south channel where their clocks are used (see
+Clock distribution).
 
 Tile outline
 ~~~~~~~~~~~~
@@ -322,17 +324,41 @@ placed in one H-shaped region over the three central vertical channels and
 the stretches of the north and south channels between them, with the credit
 and flit-control halves. The APB registers and their configuration copy lie
 further west. Wires between the halves cross the strip in the vertical
-channels and on M7 over ``u_tile3`` and ``u_tile4``.
+channels, on M7 over the tiles and on M6 over the tiles between their
+straps.
 
 .. image:: images/xbar_core_placed.png
    :width: 600
-   :alt: The placed top level, third placement
+   :alt: The placed top level, fourth placement
 
-The tiles block M1 to M6, and M7 runs north and south, so every horizontal
-wire of the loop runs in the two long channels. The third placement showed
-that demand there at about 1.5 times the capacity, and the loop missing by
-224 ps at SS. Closing it needs fewer logic levels in the loop or a shorter
-spread of it (``runs/core-place-3.rst``).
+The tiles route their signals on M2 to M5 and keep M6 for their power
+straps, which take 12% of its tracks. Their abstract blocks M1 to M5 and
+leaves M6 open between the straps, so the top runs its east-west wires over
+the tiles on M6 and its north-south wires on M7. With the tiles blocking M6
+as well, the third placement overflowed global route by 194k tracks, all of
+its horizontal loop wiring being in the two long channels. The fourth, with
+M6 open, overflows by 20.4k tracks and misses by 162.4 ps at SS with ideal
+clocks (``runs/core-place-4.rst``). The loop itself is about 750 ps of logic
+in 2,000 um2 spread over three channels, so closing it needs fewer levels
+in the schedulers' arbiters.
+
+Synthesis of the top reads a setup allowance of 300 ps on ``clk`` on top of
+the functional constraints, at high effort, because its own estimate of the
+wires saw the loop met and built it for area.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The four clock muxes are fixed in the south channel where their clocks are
+used: ``u_clk_mux0``, which feeds the top's flops and ``u_tile0`` and
+``u_tile1``, at the middle of the strip below the centre channel, and each
+other mux midway between the clock pins of its two tiles, with its shift
+phase buffer beside it. The tree builder leaves nets of a few sinks without
+a tree, so a mux far from its two tiles skewed them by 126 ps. The trees
+use LVT buffers, spend no skew on purpose and balance the tiles' clock pins
+against the insertion delays in their timing views, so that the flops in
+the tiles and the top's flops see the clock together
+(``runs/core-cts-1.rst``).
 
 Power
 -----

@@ -74,6 +74,33 @@ decided something.
      - 0
      - 0
      - 3,842.8
+   * - tile-signoff-3
+     - 83e4310
+     - routed on M2 to M5, filled, GDS
+     - +303.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,831.9
+   * - core-place-4
+     - af37678
+     - placement and repair
+     - -162.4
+     - -43.8
+     - +6.9
+     - 20.4k tracks
+     - not run
+     - 4,185.5 (synthesis)
+   * - core-cts-1
+     - af37678
+     - clock trees and repair
+     - -404.7
+     - -124.0
+     - misses at 9,639 ends
+     - 
+     - not run
+     - 
 
 Records
 -------
@@ -92,3 +119,9 @@ Records
   signoff/xbar_tile.toml --record``.
 * ``core-place-3.rst``: the third top placement, with vertical channels beside the central tiles.
 * ``core-signoff-1.rst``: the top's whole sign-off before it has a layout.
+* ``tile-signoff-3.rst``: the tile routed on M2 to M5, so that the top can use
+  M6 over it, SIGNOFF PASS.
+* ``core-place-4.rst``: the fourth top placement, with M6 open over the
+  tiles, the one-hot last match and the synthesis allowance.
+* ``core-cts-1.rst``: the top's first clock trees, and why hold was not met.
+* ``rtl-freeze.rst``: the RTL freeze with the tile's area, outline and the die.

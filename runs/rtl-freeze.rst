@@ -1,0 +1,39 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 8666677, the last change that the first full
+pass called for (the schedulers' one-hot last match, ``core-place-4.rst``).
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Tile cell area at synthesis
+     - 2,792.6 um2 (17,245 cells, 4,448 flops)
+     - ``make tile-synth``, commit 83e4310
+   * - Tile cell area routed
+     - 3,831.9 um2
+     - ``tile-signoff-3.rst``, commit 83e4310
+   * - Area at 50% tile utilisation
+     - 5,585.2 um2
+     - synthesized area / 0.5
+   * - Tile outline
+     - 74.304 x 79.92 um (5,938.4 um2, 296 rows; core 5,609.9 um2)
+     - ``tile-signoff-3.rst``
+   * - Die
+     - 640.548 x 103.68 um (66,412 um2, 6.18:1)
+     - floorplan of ``make core-floorplan``, commit af37678
+   * - Top synthesized
+     - 34,455 cells, 3,934 flops, 4,185.5 um2
+     - ``make core-synth``, commit a1e4ce6
+
+The outline is the synthesized area at 50% rounded up to whole rows and to
+the track grid of the vertical layers, 296 rows tall so that the strip is
+about 6:1. The top is not signed off at the freeze: its allocation loop
+misses 1.0 GHz (``core-place-4.rst``) and its items stand in
+``signoff/pending``.
