@@ -101,6 +101,15 @@ decided something.
      - 
      - not run
      - 
+   * - core-route-1
+     - this record's commit
+     - routed (6 passes), filled, GDS
+     - -1,689 (global routes)
+     - 
+     - not met
+     - 35.7k tracks
+     - 246,777 router markers
+     - 
 
 Records
 -------
@@ -125,3 +134,4 @@ Records
   tiles, the one-hot last match and the synthesis allowance.
 * ``core-cts-1.rst``: the top's first clock trees, and why hold was not met.
 * ``rtl-freeze.rst``: the RTL freeze with the tile's area, outline and the die.
+* ``core-route-1.rst``: the first routed top, however dirty, and its GDS.

@@ -76,3 +76,8 @@ the three vertical channels allow. Closing it needs fewer levels in the
 scheduler's arbiter (a registered thermometer pointer, about 770 more
 flops and two more top chains) or a change of the allocation protocol,
 which the specification fixes to one cycle.
+
+The floorplan check (``scripts/check_floorplan.py --level core``) passes 13
+of 13 on this placement: channels 11.52 to 11.88 um, 6.18:1, every pin on
+its tile's stretch, ten chains of 392, and 27.0% SLVT after repair (16,369 of
+60,591 cells, limit 28%).

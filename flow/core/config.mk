@@ -97,7 +97,7 @@ export CORE_HOLD_MARGIN       = 5
 # Hold repair may add buffers up to this share of the cells in each call.
 # Beyond it the buffers crowd the loop's channels and cost more setup than
 # the hold that they mend.
-export CORE_HOLD_BUFFER_PCT   = 10
+export CORE_HOLD_BUFFER_PCT   = 5
 export CORE_FUNC_SDC          = $(CORE_ROOT)/constraints/xbar_core_func.sdc
 export CORE_SHIFT_SDC         = $(CORE_ROOT)/constraints/xbar_core_shift.sdc
 export CORE_CAPTURE_SDC       = $(CORE_ROOT)/constraints/xbar_core_capture.sdc
