@@ -30,8 +30,20 @@ Views
    * - Tile IR maps at full load
      - ``scripts/ir_map.py`` on the sign-off's ir tables
      - ``doc/images/xbar_tile_ir_vdd.png``, ``xbar_tile_ir_vss.png``
-   * - Top database, GDS, LEF, Liberty, SPEF, SDC
-     - not yet built
+   * - Tile IR maps in a shift window
+     - ``make tile-shift-ir``
+     - ``doc/images/xbar_tile_shift_ir_*.png``
+   * - Top database, GDS with the tiles merged, DEF, netlist
+     - ``make core-final``
+     - ``build/xbar_core/final/``; routed with 246,777 router markers, not
+       a layout to hand over (``runs/core-route-1.rst``)
+   * - Top scan chains and shift clocks
+     - ``make core-place``; the shift constraints
+     - ``build/xbar_core/scan_chains.json``,
+       ``constraints/xbar_core_shift.sdc``; checked by ``make
+       core-scan-shift`` on the final netlists
+   * - Top SPEF, Liberty, LEF
+     - not built: extraction refuses the top's shorts
      - 
 
 The tile's Liberty views were each written in a session with one corner
@@ -41,7 +53,7 @@ view carries the fast clock-to-output.
 Placement at the chip level
 ---------------------------
 
-* The core is a strip of 575.6 x 110.2 um. Ports 0 to 7 abut its north edge
+* The core is a strip of 640.548 x 103.68 um. Ports 0 to 7 abut its north edge
   and ports 8 to 15 its south edge. Bits ``64*k`` to ``64*k+63`` of every flit
   pin lie on tile ``k``'s stretch of the edge, at the x of the tile pin they
   feed, so the port blocks should put their flit registers in the same order.

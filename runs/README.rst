@@ -102,7 +102,7 @@ decided something.
      - not run
      - 
    * - core-route-1
-     - this record's commit
+     - f71097f
      - routed (6 passes), filled, GDS
      - -1,689 (global routes)
      - 

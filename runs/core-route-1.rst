@@ -1,7 +1,7 @@
 First routed top
 ================
 
-Commit of this record, ``make core-final`` after ``core-cts-1``, four
+Commit f71097f, ``make core-final`` after ``core-cts-1``, four
 threads. The top is routed however dirty, so that every sign-off check can
 run once on a real layout. It is not a layout to hand over.
 
@@ -59,3 +59,21 @@ share the same channels. The routed picture is
 
 Not run on this layout: extraction (refused), and with it the own flat
 timing and phase skew checks, which need the top's SPEF.
+
+Own checks on the final netlists
+--------------------------------
+
+* ``make core-scan-shift`` passes on the final top netlist with the routed
+  tile netlist: 106 chains of 370 to 392 flops, 45,860 bits compared, and
+  after the capture all 39,504 flops known (133 s).
+* ``make core-reset-x`` with the final netlists passes: outputs low in
+  reset and 500 cycles known from the third ``clk`` edge after ``rst_n``
+  rose.
+* ``make core-shift-ir``, ``core-flat-timing`` and ``core-phase-skew`` stop
+  for want of the top's SPEF, as they must.
+* With the top's parasitics estimated from its final placement (``make
+  core-phase-skew FLAT_CORE_ESTIMATE=build/xbar_core/final/xbar_core.odb``,
+  for development only), the flat spread within a phase is 41.2 to 48.5 ps
+  at SS for phases 1 to 3, and 325.3 ps (SS) and 285.6 ps (FF) for phase 0,
+  between a flop in ``u_tile0`` and the top's request bank: the top's own
+  tree, not the tiles, breaks the 100 ps limit.
