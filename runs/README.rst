@@ -135,3 +135,4 @@ Records
 * ``core-cts-1.rst``: the top's first clock trees, and why hold was not met.
 * ``rtl-freeze.rst``: the RTL freeze with the tile's area, outline and the die.
 * ``core-route-1.rst``: the first routed top, however dirty, and its GDS.
+* ``core-signoff-2.rst``: the whole sign-off of the routed top, its failures by class.

@@ -19,7 +19,7 @@ name = "capture"
 sdc = ["constraints/xbar_core_capture.sdc"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
