@@ -29,3 +29,8 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_splash -exit
 # SIMULATION AND EQUIVALENCE
 SIM   := poppy
 EQUIV := eqcheck
+
+# EXTRACTION STAND-IN
+# The router's extraction keeps no parasitics for a layout with shorts; the
+# open OpenROAD extracts the top's final DEF in its place (core-spef).
+EXTRACTOR = openroad -threads $(PNR_THREADS) -no_splash -exit
