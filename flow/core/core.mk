@@ -167,7 +167,27 @@ $(CORE_FINAL)/xbar_core.def: $(CORE_RESULTS)/6_final.odb
 	cp $(CORE_RESULTS)/6_final.def $@
 	cp $(CORE_RESULTS)/6_final.v $(CORE_FINAL)/xbar_core.v
 	if [ -f $(CORE_RESULTS)/6_final.spef ]; then cp $(CORE_RESULTS)/6_final.spef $(CORE_FINAL)/xbar_core.spef; \
-	  else rm -f $(CORE_FINAL)/xbar_core.spef; echo "core-final: no SPEF"; fi
+	  else rm -f $(CORE_FINAL)/xbar_core.spef; echo "core-final: no SPEF from the final report"; fi
+	$(MAKE) --no-print-directory core-spef
+
+# EXTRACTION WHERE THE FINAL REPORT KEPT NONE
+# The router's extraction refuses a layout with shorts. The final DEF is
+# then extracted by flow/core/extract.tcl in the stand-in extractor (see
+# tools/), and xbar_core.spef.source says so.
+CORE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(TILE_LEF))
+
+.PHONY: core-spef
+core-spef:
+	@if [ -f $(CORE_FINAL)/xbar_core.spef ]; then echo "core-spef: SPEF from the final report"; else \
+	  mkdir -p $(CORE_BUILD)/reports; \
+	  LEFS="$(CORE_LEFS)" DEF=$(ROOT)/$(CORE_FINAL)/xbar_core.def RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    SPEF=$(ROOT)/$(CORE_FINAL)/xbar_core.spef \
+	    $(EXTRACTOR) flow/core/extract.tcl > $(CORE_BUILD)/reports/extract.log 2>&1 \
+	    || { rm -f $(CORE_FINAL)/xbar_core.spef; tail -5 $(CORE_BUILD)/reports/extract.log; echo "core-spef: FAIL, no SPEF"; exit 1; }; \
+	  echo "xbar_core.spef: extracted by flow/core/extract.tcl from xbar_core.def; the final report kept no parasitics" \
+	    > $(CORE_FINAL)/xbar_core.spef.source; \
+	  echo "core-spef: extracted, log $(CORE_BUILD)/reports/extract.log"; fi
 
 $(CORE_FINAL)/xbar_core.gds: $(CORE_RESULTS)/6_final.gds flow/common/gds_pins.py
 	mkdir -p $(CORE_FINAL)
