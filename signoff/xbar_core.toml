@@ -102,8 +102,13 @@ input_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 # SCAN
+# The scan flops' SE pins are driven by the retimed scan enable (design
+# review DR-5), a register of the shift-clock generator that is low one clk
+# cycle after scan_en falls. Functional mode holds scan_en low, so the SE
+# pins are low too; the pins are held here because the comparison starts the
+# retiming register from any state.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops are swapped to scan flops after the floorplan and stitched by location after global placement, so the synthesized netlist has no chains; in functional mode scan_en is held low."
@@ -113,3 +118,65 @@ reason = "Flops are swapped to scan flops after the floorplan and stitched by lo
 top = "xbar_core_tb_test"
 files = ["tb/xbar_test_mode_tb.sv"]
 plusargs = ["+test=test_mode"]
+
+# STRUCTURE
+# The APB read data has 12 data bits; above them only the ID register
+# drives bits, so the bits that are 0 in the ID value are constant 0.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]",
+         "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]",
+         "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "Register fields are at most 12 bits wide; bits 12 to 31 carry only the ID value 0x58420001, whose zero bits are constant."
+
+# The registers are word-aligned and at most 12 bits wide (interface
+# specification, APB port), so the byte address bits and the upper write data are
+# ignored.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+         "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+         "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+         "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "Word-aligned registers of at most 12 bits: paddr[1:0] and pwdata[31:12] are ignored, as the interface specification states."
+
+# CROSSINGS
+# The APB slave hands each access to the clk side by a toggling request and
+# back by a toggling acknowledge, each through a two-flop synchroniser
+# (design review DR-7).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge"]
+reason = "Toggle handshake of an APB access between pclk and clk; each toggle is held until the other side answers."
+
+# The held address, write flag and write data stay still from the access's
+# start until its acknowledge is back, and the clk side takes them only on
+# the synchronised request toggle.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_address", "u_apb_regs.hold_write", "u_apb_regs.hold_wdata"]
+reason = "Held by the APB side for the whole access; the configuration registers and read data load them only on the synchronised request."
+
+# The read data stays still from the clk side's answer until the next
+# request, and the APB side loads it only once the synchronised
+# acknowledge matches its request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.read_data"]
+reason = "Loaded on the clk side before the acknowledge toggles; read_hold takes it only after the synchronised acknowledge arrives."
+
+# Resets assert asynchronously and are released through two-flop reset
+# synchronisers, one for each clock that they reach. In the test modes rst_n
+# is an input timed to test_clk, so its entry holds in the functional mode
+# only; presetn stays asynchronous in every mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "Asynchronous assertion, release through the core's reset synchroniser and the shift-clock generator's."
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "Asynchronous assertion, release through one reset synchroniser on pclk and one on clk."
