@@ -136,3 +136,5 @@ Records
 * ``rtl-freeze.rst``: the RTL freeze with the tile's area, outline and the die.
 * ``core-route-1.rst``: the first routed top, however dirty, and its GDS.
 * ``core-signoff-2.rst``: the whole sign-off of the routed top, its failures by class.
+* ``core-final-checks-1.rst``: the own checks on the first routed top, with
+  its SPEF from the stand-in extraction.
