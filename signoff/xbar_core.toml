@@ -1,10 +1,15 @@
 include = "signoff/xbar_core.limits.toml"
 design = "designs/xbar_core.json"
 
+# The final layout's folder; -D final=FOLDER judges a copy kept elsewhere
+# while the flow builds the next one.
+[vars]
+final = "build/xbar_core/final"
+
 [files]
 synth = "build/xbar_core/synth/xbar_core.v"
-def = "build/xbar_core/final/xbar_core.def"
-gds = "build/xbar_core/final/xbar_core.gds"
+def = "$final/xbar_core.def"
+gds = "$final/xbar_core.gds"
 
 [[mode]]
 name = "func"

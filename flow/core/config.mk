@@ -87,13 +87,27 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # flops see the clock together and the flit inputs, which pass straight to
 # the tiles, meet hold without buffers.
 export CORE_CTS_MAX_SKEW      = 40
+# A slew aim of 60 ps at the register pins: on the fourth placement, tree
+# builds in a scratch session with the slow corner put the top's flops at
+# 574 to 692 ps and the tiles' pins at 388 to 412 ps (their flops about
+# 190 ps later), against 747 to 875 ps and 386 to 501 ps with the
+# libraries' aim, which left the top's flops about 150 ps behind the
+# tiles'. An aim of 40 ps was worse (685 to 885 ps).
+export CORE_CTS_MAX_SLEW      = 60
 export CORE_CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ARGS               = -repair_clock_nets -may_skew 0 \
-  -buf_list {$(CORE_CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {$(CORE_CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L -max_slew $(CORE_CTS_MAX_SLEW) \
   $(if $(PNR_CTS_SKEW_OPTION),$(PNR_CTS_SKEW_OPTION) $(CORE_CTS_MAX_SKEW))
 export PRE_CTS_TCL            = $(CORE_FLOW_DIR)pre_cts.tcl
 export POST_CTS_TCL           = $(CORE_FLOW_DIR)post_cts.tcl
 export CORE_HOLD_MARGIN       = 5
+# The tiles' clock pins are then delayed one buffer at a time until the
+# hold slacks of their flit inputs and outputs agree within the tolerance
+# (flow/core/tile_clocks.tcl).
+export CORE_FLOW_DIR
+export TILE_CLOCK_BUFFER      = BUFx4_ASAP7_75t_L
+export TILE_CLOCK_TOLERANCE   = 5
+export TILE_CLOCK_MAX_BUFFERS = 24
 # Hold repair may add buffers up to this share of the cells in each call.
 # Beyond it the buffers crowd the loop's channels and cost more setup than
 # the hold that they mend.

@@ -109,7 +109,7 @@ core-place-modes: $(CORE_BUILD)/placed.odb
 # The flow's tree step starts from the repaired placement. The hook repairs
 # setup and hold in the functional mode, hold in shift, and the scan enable
 # trees in capture.
-CORE_CTS_INPUTS := flow/core/pre_cts.tcl flow/core/post_cts.tcl flow/core/repair_modes.tcl $(CORE_SDC_FILES)
+CORE_CTS_INPUTS := flow/core/pre_cts.tcl flow/core/post_cts.tcl flow/core/tile_clocks.tcl flow/core/repair_modes.tcl $(CORE_SDC_FILES)
 
 .PHONY: core-cts core-grt core-route core-final
 core-cts: $(CORE_RESULTS)/4_cts.odb

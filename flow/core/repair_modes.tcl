@@ -12,6 +12,15 @@ set ::clock_tree_built 1
 # SCAN SHIFT HOLD
 # Hold between the flops of one phase, and from each phase to the next.
 read_sdc $::env(SHIFT_SDC)
+# The repair leaves the release of rst_n alone. The test modes time it
+# against test_clk, and its removal check at the core's reset synchroniser
+# pairs it with a phase-0 edge of the same test_clk edge. The phases stand
+# still while rst_n is low and first rise two test_clk edges after the
+# release (interface specification, test mode), but the repair cannot see
+# that: in the first routed top it put 40 buffers on rst_n, 1.58 ns at the
+# slow corner, against the functional mode's bound of one core period. The
+# sign-off still reports the test modes' removal checks.
+set_false_path -hold -from [get_ports rst_n]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # The cap on hold buffers ends the repair with an error once reached,
@@ -26,6 +35,7 @@ detailed_placement
 # The earlier case analysis on scan_en stays in force unless taken off.
 unset_case_analysis [get_ports scan_en]
 read_sdc $::env(CAPTURE_SDC)
+set_false_path -hold -from [get_ports rst_n]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
