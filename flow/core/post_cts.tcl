@@ -10,8 +10,6 @@ set ::clock_tree_built 1
 source $::env(CORE_FUNC_SDC)
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(CORE_FLOW_DIR)/tile_clocks.tcl
-estimate_parasitics -placement
 set_opt_config -area_per_period 10
 # Ports under case analysis (test_mode, scan_en) keep all their loads in the
 # placement's repair, so test_mode crossed the strip unbuffered to the clock
@@ -19,9 +17,9 @@ set_opt_config -area_per_period 10
 # top). They are buffered here like any other net.
 repair_design -case_ports -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_remap -setup_margin 0
-# The cap on hold buffers ends the repair with an error once reached,
-# which leaves the buffers in place and is not a fault here.
-catch { repair_timing -hold -hold_margin $::env(CORE_HOLD_MARGIN) -max_buffer_percent $::env(CORE_HOLD_BUFFER_PCT) }
+# Hold is repaired in a session with the fast corner alone (core.mk,
+# flow/core/repair_func_hold.tcl), because in this one the tiles' fast
+# arcs read as slow ones.
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
