@@ -1,4 +1,7 @@
 include = "signoff/xbar_core.limits.toml"
+# The constraint audit of one mode took 56 minutes on the first routed top;
+# the default time-outs of a top level end it at 60.
+patience = 6
 design = "designs/xbar_core.json"
 
 # The final layout's folder; -D final=FOLDER judges a copy kept elsewhere
@@ -98,13 +101,15 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# In test mode rst_n is a synchronous input to test_clk, with the scan
-# ports' share of the period.
+# In test mode rst_n is a synchronous input to test_clk, timed from the
+# test_clk pin (its release starts the phases that the mean arrival would
+# be taken from).
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
+against = "pin"
 
 # SCAN
 # The scan flops' SE pins are driven by the retimed scan enable (design
