@@ -101,13 +101,11 @@ export CTS_ARGS               = -repair_clock_nets -may_skew 0 \
 export PRE_CTS_TCL            = $(CORE_FLOW_DIR)pre_cts.tcl
 export POST_CTS_TCL           = $(CORE_FLOW_DIR)post_cts.tcl
 export CORE_HOLD_MARGIN       = 5
-# The tiles' clock pins are then delayed one buffer at a time until the
-# hold slacks of their flit inputs and outputs agree within the tolerance
-# (flow/core/tile_clocks.tcl).
+# test_mode is cut into one buffered segment for each pair of tiles
+# (flow/core/test_mode_tree.tcl).
 export CORE_FLOW_DIR
-export TILE_CLOCK_BUFFER      = BUFx4_ASAP7_75t_L
-export TILE_CLOCK_TOLERANCE   = 5
-export TILE_CLOCK_MAX_BUFFERS = 24
+export TEST_MODE_SEGMENTS     = 4
+export TEST_MODE_BUFFER       = BUFx4_ASAP7_75t_R
 # Hold repair may add buffers up to this share of the cells in each call.
 # Beyond it the buffers crowd the loop's channels and cost more setup than
 # the hold that they mend.

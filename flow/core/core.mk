@@ -109,7 +109,8 @@ core-place-modes: $(CORE_BUILD)/placed.odb
 # The flow's tree step starts from the repaired placement. The hook repairs
 # setup and hold in the functional mode, hold in shift, and the scan enable
 # trees in capture.
-CORE_CTS_INPUTS := flow/core/pre_cts.tcl flow/core/post_cts.tcl flow/core/tile_clocks.tcl flow/core/repair_func_hold.tcl flow/core/repair_modes.tcl $(CORE_SDC_FILES)
+CORE_CTS_INPUTS := flow/core/pre_cts.tcl flow/core/post_cts.tcl flow/core/tile_clocks.tcl flow/core/repair_func_hold.tcl flow/core/repair_modes.tcl \
+  flow/core/lock_clock_cells.tcl flow/core/test_mode_tree.tcl $(CORE_SDC_FILES)
 
 .PHONY: core-cts core-grt core-route core-final
 core-cts: $(CORE_RESULTS)/4_cts.odb
@@ -121,6 +122,7 @@ $(CORE_RESULTS)/4_cts.odb: $(CORE_BUILD)/placed.odb $(call content_stamp,xbar_co
 	mkdir -p $(CORE_BUILD)/reports
 	DB_IN=$(ROOT)/$@ DB_OUT=$(ROOT)/$@ LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" \
 	  FUNC_SDC=$(ROOT)/constraints/xbar_core_func.sdc TILE_CLOCKS_TCL=$(ROOT)/flow/core/tile_clocks.tcl \
+	  LOCK_CLOCK_CELLS_TCL=$(ROOT)/flow/core/lock_clock_cells.tcl \
 	  TILE_CLOCK_BUFFER=BUFx4_ASAP7_75t_L TILE_CLOCK_TOLERANCE=5 TILE_CLOCK_MAX_BUFFERS=24 \
 	  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl DONT_USE_CELLS="$(CORE_DONT_USE)" HOLD_MARGIN=5 HOLD_BUFFER_PCT=5 \
 	  $(call pnr_script,flow/core/repair_func_hold.tcl) > $(CORE_BUILD)/reports/cts_func_hold.log

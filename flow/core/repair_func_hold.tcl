@@ -16,6 +16,8 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(TILE_CLOCKS_TCL)
+detailed_placement
+source $::env(LOCK_CLOCK_CELLS_TCL)
 estimate_parasitics -placement
 # The cap on hold buffers ends the repair with an error once reached,
 # which leaves the buffers in place and is not a fault here.
