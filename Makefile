@@ -46,6 +46,7 @@ signoff: tile tile-views core
 	signoff run signoff/xbar_tile.toml -j 4 --out $(BUILD)/signoff/xbar_tile
 	$(MAKE) tile-ir-maps
 	signoff run signoff/xbar_core.toml -j 4 --out $(BUILD)/signoff/xbar_core
+	$(MAKE) core-ir-maps
 	python3 scripts/check_floorplan.py --level tile --floorplan-def $(BUILD)/xbar_tile/floorplan.def \
 	  --placed-def $(BUILD)/xbar_tile/placed.def --config flow/tile/config.mk \
 	  --synth-netlist $(BUILD)/xbar_tile/synth/xbar_tile.v --chains $(BUILD)/xbar_tile/scan_chains.json \
@@ -59,4 +60,11 @@ tile-ir-maps:
 	  --limit-pct 0.48 --output doc/images/xbar_tile_ir_vdd.png
 	python3 scripts/ir_map.py --voltages $(BUILD)/signoff/xbar_tile/ir/VSS.voltage.csv --supply 0.7 \
 	  --ground --limit-pct 0.48 --output doc/images/xbar_tile_ir_vss.png
+
+# The top's full-load maps from its sign-off's ir tables, against its 1.92%.
+core-ir-maps:
+	python3 scripts/ir_map.py --voltages $(BUILD)/signoff/xbar_core/ir/VDD.voltage.csv --supply 0.7 \
+	  --limit-pct 1.92 --output doc/images/xbar_core_ir_vdd.png
+	python3 scripts/ir_map.py --voltages $(BUILD)/signoff/xbar_core/ir/VSS.voltage.csv --supply 0.7 \
+	  --ground --limit-pct 1.92 --output doc/images/xbar_core_ir_vss.png
 

@@ -110,6 +110,33 @@ decided something.
      - 35.7k tracks
      - 246,777 router markers
      - 
+   * - core-route-2
+     - 0073eff
+     - routed (6 passes), filled, GDS
+     - -1,517 (global routes)
+     - 
+     - not run
+     - 40,387
+     - 257,951 router markers
+     - 
+   * - core-route-3
+     - b1a41f9
+     - routed (6 passes), filled, GDS
+     - -2,360 (global routes)
+     - 
+     - -124.3 (flat, FF)
+     - 50,190
+     - 308,491 router markers
+     - 
+   * - core-route-4
+     - 7055fb6
+     - routed (6 passes), filled, GDS
+     - -2,305 (global routes); -2,034 sign-off
+     - 
+     - -26.1 (flat, FF); -79.5 sign-off SS
+     - 73,213
+     - 347,145 router markers
+     - 
 
 Records
 -------
@@ -138,3 +165,8 @@ Records
 * ``core-signoff-2.rst``: the whole sign-off of the routed top, its failures by class.
 * ``core-final-checks-1.rst``: the own checks on the first routed top, with
   its SPEF from the stand-in extraction.
+* ``core-signoff-3.rst``: the whole sign-off of the first routed top, run to
+  its end, with power and IR.
+* ``core-route-2.rst``: the second to fourth trees and routes: slew aim,
+  the tiles' clocks in the flit hold window, a fast-corner hold session,
+  locked clock cells and the test_mode segments.

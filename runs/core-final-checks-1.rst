@@ -58,8 +58,10 @@ Shift-window IR (``make core-shift-ir``)
 ----------------------------------------
 
 Each 2.5 ns window charged with the phase that fires in it, at the typical
-corner, from the bump feed points. The check passes; the maps are
-``doc/images/xbar_core_shift_ir_w*_vdd.png`` and ``_vss.png``.
+corner, from the bump feed points. The check passes. Its maps
+(``doc/images/xbar_core_shift_ir_w*_vdd.png`` and ``_vss.png``) were
+committed with this record and later replaced by those of ``core-route-4``
+(``core-route-2.rst``).
 
 .. code-block:: text
 

@@ -200,3 +200,13 @@ $(CORE_FINAL)/xbar_core.gds: $(CORE_RESULTS)/6_final.gds flow/common/gds_pins.py
 	mkdir -p $(CORE_FINAL)
 	$(PYTHON_EXE) flow/common/gds_pins.py $< $@ > $(CORE_FINAL)/gds_pins.log 2>&1 \
 	  || { tail -20 $(CORE_FINAL)/gds_pins.log; exit 1; }
+
+# PICTURE OF THE ROUTED TOP
+# doc/images/xbar_core_final.png is a copy of this picture.
+.PHONY: core-picture
+core-picture: $(CORE_BUILD)/final.png
+
+$(CORE_BUILD)/final.png: $(CORE_FINAL)/xbar_core.def flow/common/save_routed_picture.tcl
+	mkdir -p $(CORE_BUILD)/reports
+	LEFS="$(CORE_LEFS)" DEF=$(abspath $<) PNG=$(abspath $@) $(VIEWER) flow/common/save_routed_picture.tcl \
+	  > $(CORE_BUILD)/reports/final_picture.log 2>&1
