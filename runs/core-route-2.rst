@@ -137,3 +137,20 @@ known after the capture, 163 s) and ``make core-reset-x`` passes (outputs
 low in reset, 500 cycles known from the third ``clk`` edge after
 ``rst_n``).
 
+Constraint checks on ``core-route-3``
+-------------------------------------
+
+``signoff run signoff/xbar_core.toml -D final=build/snap/core-route-3
+--only slack,electrical,clocks,sdc,exceptions,constrained`` with the
+constraints of 18c254c (``rst_n`` timed from the ``test_clk`` pin in the
+test modes, patience 6) took 96 minutes. sdc (34 of 35 items), exceptions
+(3 of 4) and constrained (26 of 27) fail only on their pending rows, which
+are removed: the audits that ran out of time in ``core-signoff-3.rst`` now
+end. clocks passes 12 of 24 items:
+
+.. code-block:: text
+
+   slew/func/TT            256.85 ps (at most 60), 1,582 of 3,934 clock pins over
+   port_skew/func/SS/clk   0.173 ns (at most 0.05), 582 of 1,637 port registers
+   port_skew/shift/SS/test_clk  0.333 ns (at most 0.125), the test reset synchroniser
+

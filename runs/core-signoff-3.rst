@@ -66,11 +66,12 @@ Failures by class
        more, on 143 of the die's 715 windows), 715 shorts between nets.
    * - constraints audit
      - the audit of shift and capture at SS had not finished after 60
-       minutes; the functional one took 56. Cause found afterwards: the test
+       minutes; the functional one took 56. The likely cause: the test
        modes timed ``rst_n`` from the mean arrival of registers whose
-       clocks its release starts, and the timer's search from it does not
-       end. Fixed in 18c254c (``rst_n`` from the ``test_clk`` pin) and
-       patience raised to 6.
+       clocks its release starts, and the timer's search from such an input
+       does not end. 18c254c times ``rst_n`` from the ``test_clk`` pin and
+       raises patience to 6; with it the shift audit of ``core-route-3``
+       ended after 54 minutes.
 
 Items mended since the run of ``core-signoff-2.rst``: structure, rtl and
 crossings pass with the listed APB bits, handshake and resets; power is
