@@ -101,15 +101,13 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# In test mode rst_n is a synchronous input to test_clk, timed from the
-# test_clk pin (its release starts the phases that the mean arrival would
-# be taken from).
+# In test mode rst_n is a synchronous input to test_clk, with a budget
+# counted from the mean arrival of test_clk.
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
-against = "pin"
 
 # SCAN
 # The scan flops' SE pins are driven by the retimed scan enable (design

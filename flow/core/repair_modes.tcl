@@ -13,13 +13,13 @@ set ::clock_tree_built 1
 # Hold between the flops of one phase, and from each phase to the next.
 read_sdc $::env(SHIFT_SDC)
 # The repair leaves the release of rst_n alone. The test modes time it
-# against test_clk, and its removal check at the core's reset synchroniser
-# pairs it with a phase-0 edge of the same test_clk edge. The phases stand
-# still while rst_n is low and first rise two test_clk edges after the
-# release (interface specification, test mode), but the repair cannot see
-# that: in the first routed top it put 40 buffers on rst_n, 1.58 ns at the
-# slow corner, against the functional mode's bound of one core period. The
-# sign-off still reports the test modes' removal checks.
+# against the mean arrival of test_clk, and its removal check at the core's
+# reset synchroniser pairs it with a phase-0 edge of the same test_clk edge.
+# The phases stand still while rst_n is low and first rise two test_clk
+# edges after the release (interface specification, test mode), but the
+# repair cannot see that: in the first routed top it put 40 buffers on
+# rst_n, 1.58 ns at the slow corner, against the functional mode's bound of
+# one core period. The sign-off still reports the test modes' removal checks.
 set_false_path -hold -from [get_ports rst_n]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
