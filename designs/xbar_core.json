@@ -13,6 +13,7 @@
     "rtl/xbar_req_tracker.sv",
     "rtl/xbar_req_bank.sv",
     "rtl/xbar_rr_pick.sv",
+    "rtl/xbar_rr_first.sv",
     "rtl/xbar_out_sched.sv",
     "rtl/xbar_in_accept.sv",
     "rtl/xbar_skid_ctrl.sv",

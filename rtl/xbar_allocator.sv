@@ -9,7 +9,7 @@ module xbar_allocator import xbar_pkg::*; (
   input  logic [NUM_PORTS*NUM_CLASSES-1:0]           credit_stop,    // [4*o + c]
   input  logic [NUM_PORTS*NUM_CLASSES-1:0]           credit_low,
   input  logic [NUM_PORTS-1:0]                       waiting_full,
-  input  logic                                       cfg_grant_en,
+  input  logic [NUM_PORTS-1:0]                       cfg_grant_en,   // one copy per output
   input  logic [NUM_PORTS*3*WEIGHT_BITS-1:0]         cfg_wrr_weight,
   output logic [NUM_PORTS-1:0]                       gnt_valid,
   output logic [NUM_PORTS*VC_BITS-1:0]               gnt_vc,
@@ -47,7 +47,7 @@ module xbar_allocator import xbar_pkg::*; (
       .stop         (credit_stop[out_port*NUM_CLASSES +: NUM_CLASSES]),
       .low          (credit_low[out_port*NUM_CLASSES +: NUM_CLASSES]),
       .waiting_full (waiting_full[out_port]),
-      .grant_en     (cfg_grant_en),
+      .grant_en     (cfg_grant_en[out_port]),
       .wrr_weight   (cfg_wrr_weight[out_port*3*WEIGHT_BITS +: 3*WEIGHT_BITS]),
       .accepted     (accepted[out_port]),
       .offer        (offer[out_port]),

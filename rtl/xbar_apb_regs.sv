@@ -18,7 +18,7 @@ module xbar_apb_regs import xbar_pkg::*; (
   input  logic [NUM_PORTS*NUM_CLASSES*CREDIT_COUNT_BITS-1:0] credit_count,
   input  logic [NUM_PORTS*2-1:0]                             skid_occupied,
   input  logic [NUM_PORTS*2-1:0]                             skid_waiting,
-  output logic                                               cfg_grant_en,
+  output logic [NUM_PORTS-1:0]                               cfg_grant_en,   // one copy per output
   output logic [NUM_CLASSES*CREDIT_INIT_BITS-1:0]            cfg_credit_init,
   output logic [NUM_PORTS*3*WEIGHT_BITS-1:0]                 cfg_wrr_weight
 );
@@ -168,7 +168,7 @@ module xbar_apb_regs import xbar_pkg::*; (
   always_comb begin
     read_value = '0;
     if (select_ctrl) begin
-      read_value[0] = cfg_grant_en;
+      read_value[0] = cfg_grant_en[0];
     end
     if (select_status) begin
       read_value[0] = !core_rst_n;
@@ -195,11 +195,13 @@ module xbar_apb_regs import xbar_pkg::*; (
   end
 
   // CONFIGURATION COPY
+  // The grant enable is kept once for each output's scheduler, where it
+  // starts the allocation loop; the copies load and reset together.
   always_ff @(posedge clk) begin
     if (!preset_n_clk) begin
-      cfg_grant_en <= 1'b1;
+      cfg_grant_en <= '1;
     end else if (write_event && select_ctrl) begin
-      cfg_grant_en <= hold_wdata[0];
+      cfg_grant_en <= {NUM_PORTS{hold_wdata[0]}};
     end
   end
 

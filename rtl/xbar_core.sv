@@ -44,7 +44,7 @@ module xbar_core import xbar_pkg::*; (
   logic                    core_rst_n;
 
   // Configuration
-  logic                                   cfg_grant_en;
+  logic [NUM_PORTS-1:0]                   cfg_grant_en;
   logic [NUM_CLASSES*CREDIT_INIT_BITS-1:0] cfg_credit_init;
   logic [NUM_PORTS*3*WEIGHT_BITS-1:0]     cfg_wrr_weight;
 
