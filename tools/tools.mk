@@ -34,3 +34,8 @@ EQUIV := eqcheck
 # The router's extraction keeps no parasitics for a layout with shorts; the
 # open OpenROAD extracts the top's final DEF in its place (core-spef).
 EXTRACTOR = openroad -threads $(PNR_THREADS) -no_splash -exit
+
+# ROUTER HOOKS
+# Procs that the layout's scripts call for the router's own commands: a
+# list of nets kept to a range of layers, and a higher repair effort.
+PNR_HOOKS := tools/pnr_hooks.tcl
