@@ -26,7 +26,7 @@ CORE_FLOORPLAN_INPUTS := flow/core/config.mk flow/core/geometry.tcl flow/core/fl
   flow/core/fastroute.tcl flow/core/scan.tcl flow/common/scan_swap.tcl $(CORE_SDC_FILES)
 CORE_TILE_VIEWS := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 CORE_PLACE_INPUTS := flow/core/regions.tcl flow/core/pre_global_place.tcl flow/core/port_buffers.tcl flow/core/clock_cells.tcl flow/core/stitch.tcl flow/common/scan_stitch.tcl \
-  flow/core/repair.tcl
+  flow/core/repair.tcl flow/core/long_nets.tcl $(PNR_HOOKS)
 # The platform's barred cells and the flops without a scan twin. Scan flops
 # stay free, so that repair can size them.
 CORE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*
@@ -77,6 +77,7 @@ $(CORE_BUILD)/placed.odb: $(CORE_BUILD)/floorplan.odb $(call content_stamp,xbar_
 	  SLOW_LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
 	  FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" \
 	  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl DONT_USE_CELLS="$(CORE_DONT_USE)" \
+	  LONG_NETS_TCL=$(ROOT)/flow/core/long_nets.tcl PNR_HOOKS=$(ROOT)/$(PNR_HOOKS) \
 	  $(call pnr_script,flow/core/repair.tcl) > $(CORE_BUILD)/reports/repair.log
 	DB=$(ROOT)/$@ DEF=$(ROOT)/$(CORE_BUILD)/placed.def $(call pnr_script,flow/core/write_def.tcl)
 	DEF=$(ROOT)/$(CORE_BUILD)/placed.def IMAGE=$(ROOT)/$(CORE_BUILD)/placed.png IMAGE_RESOLUTION=0.25 \

@@ -72,8 +72,9 @@ proc fan_in_cone { registers } {
 # The schedulers and acceptors, the logic in front of their registers, and
 # the registers that this logic reads from the tracker (VC heads), the
 # credit counters (stop and low) and the skid control (waiting count). The
-# configuration registers are read too but hold still, so they stay with
-# the APB registers.
+# grant enable's copies, one for each scheduler, start the loop too and go
+# with it. The other configuration registers are read too but hold still,
+# so they stay with the APB registers.
 set loop_registers {}
 foreach inst [$block getInsts] {
   if { [string match u_allocator.* [plain_name $inst]] && [is_register $inst] } {
@@ -83,7 +84,7 @@ foreach inst [$block getInsts] {
 lassign [fan_in_cone $loop_registers] loop_logic loop_starts
 set loop_members [concat $loop_registers $loop_logic]
 set loop_start_patterns {u_requests_*.request* u_tracker_*.vc_* u_credit_*.credit_stop* u_credit_*.credit_low*
-  u_flit_ctrl_*.u_skid_ctrl.waiting*}
+  u_flit_ctrl_*.u_skid_ctrl.waiting* u_apb_regs.cfg_grant_en*}
 foreach inst $loop_starts {
   set name [regsub -all {\[\d+\]} [plain_name $inst] ""]
   foreach pattern $loop_start_patterns {
