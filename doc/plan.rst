@@ -64,7 +64,9 @@ Cycle A is the allocation cycle. Every stage boundary below is a register.
    * - A
      - Allocator
      - Four class arbiters per output in parallel, class choice, input
-       accept and VC choice. Loads the grant, pointer and weight state.
+       accept and VC choice. Loads the grant and the match; the pointers and
+       the weighted round robin take the match at the start of the next
+       allocation, from the match registers.
    * - A+1
      - Credit, flit control
      - ``gnt_*`` on the pins. The match lands in its credit count and is
@@ -323,13 +325,13 @@ stop and low bits, waiting counts, pointers, match registers) are therefore
 placed in one H-shaped region over the three central vertical channels and
 the stretches of the north and south channels between them, with the credit
 and flit-control halves. The APB registers and their configuration copy lie
-further west. Wires between the halves cross the strip in the vertical
+further west, but for the grant enable's copies, which go with the loop. Wires between the halves cross the strip in the vertical
 channels, on M7 over the tiles and on M6 over the tiles between their
 straps.
 
 .. image:: images/xbar_core_placed.png
    :width: 600
-   :alt: The placed top level, fourth placement
+   :alt: The placed top level, fifth placement
 
 The tiles route their signals on M2 to M5 and keep M6 for their power
 straps, which take 12% of its tracks. Their abstract blocks M1 to M5 and
@@ -338,9 +340,15 @@ the tiles on M6 and its north-south wires on M7. With the tiles blocking M6
 as well, the third placement overflowed global route by 194k tracks, all of
 its horizontal loop wiring being in the two long channels. The fourth, with
 M6 open, overflows by 20.4k tracks and misses by 162.4 ps at SS with ideal
-clocks (``runs/core-place-4.rst``). The loop itself is about 750 ps of logic
-in 2,000 um2 spread over three channels, so closing it needs fewer levels
-in the schedulers' arbiters.
+clocks (``runs/core-place-4.rst``). The fifth placement
+(``runs/core-place-5.rst``, commit ff5078d) misses by 21.5 ps at SS with
+ideal clocks, within the milestone's -50 ps: the schedulers apply their
+last match one cycle late so that the accept meets only the match
+registers, each scheduler has its own copy of the grant enable, placed with
+the loop, and the signal nets that span more than 60 um (3,482) are kept to
+M4 to M7, where the tiles leave M6 and M7 free, with the setup repair at
+high effort. Its worst loop path is 447 ps of logic, 320 ps of buffers and
+157 ps of wire over 805 um.
 
 Synthesis of the top reads a setup allowance of 300 ps on ``clk`` on top of
 the functional constraints, at high effort, because its own estimate of the
@@ -389,7 +397,13 @@ and 8 ps hold uncertainty, and hold also at FF. The allocation loop has about
 800 ps of logic and wire after the scan flop's clock-to-output (about 85 ps),
 setup, uncertainty and derates. The loop starts from registers only, runs the
 four class arbiters in parallel, picks the class last and computes every VC
-choice beside the arbitration, so that only a mux follows the accept.
+choice beside the arbitration. Only one gate follows the accept: each
+scheduler keeps its pointers and weighted round robin as they were before
+its last match and applies that match at the start of the next cycle, from
+registers (the matched class and input, and whether the match ended its
+class's turn, decided with that cycle's weights), where it meets the
+arbiters beside the slower class choice. The grant enable is registered once
+for each scheduler.
 
 The tile's port budgets follow from the top's:
 

@@ -137,6 +137,15 @@ decided something.
      - 73,213
      - 347,145 router markers
      - 
+   * - core-place-5
+     - ff5078d
+     - placement and repair, long nets on M4 to M7
+     - -21.5
+     - -0.16
+     - +6.0
+     - 20.5k tracks
+     - not run
+     - 4,365.5 (synthesis)
 
 Records
 -------
@@ -170,3 +179,6 @@ Records
 * ``core-route-2.rst``: the second to fourth trees and routes: slew aim,
   the tiles' clocks in the flit hold window, a fast-corner hold session,
   locked clock cells and the test_mode segments.
+* ``core-place-5.rst``: the fifth top placement, within -50 ps: the
+  schedulers' late state update, the grant-enable copies, the long nets on
+  M4 to M7 and the repair at high effort.

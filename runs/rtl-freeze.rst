@@ -37,3 +37,17 @@ the track grid of the vertical layers, 296 rows tall so that the strip is
 about 6:1. The top is not signed off at the freeze: its allocation loop
 misses 1.0 GHz (``core-place-4.rst``) and its items stand in
 ``signoff/pending``.
+
+Changes after the freeze
+------------------------
+
+* b3136b8, reason: the allocation loop's miss at placement
+  (``core-place-4.rst``, -162.4 ps) and the grant enable's buffer tree at
+  the head of the worst path of the next placement. The schedulers apply
+  their last match to their pointers and weighted round robin one cycle
+  late, from registers, and each scheduler has its own copy of the grant
+  enable. Behaviour at the ports is unchanged (bench against the model,
+  coverage, mutants as before). The top then has 36,159 cells, 3,965 flops
+  and 4,365.5 um2 at synthesis (``make core-synth``); the tile, its outline
+  and the die do not change (``core-place-5.rst``).
+

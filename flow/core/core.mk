@@ -68,6 +68,7 @@ $(CORE_BUILD)/floorplan.odb: $(CORE_NETLIST) $(CORE_TILE_VIEWS) \
 # this top it took its whole repair back, even with those cells barred,
 # where the same repair in a session of our own keeps it. A global route of
 # the placed cells gives the congestion that placement is judged by.
+# doc/images/xbar_core_placed.png is a copy of the placed picture.
 core-place: $(CORE_BUILD)/placed.odb
 
 $(CORE_BUILD)/placed.odb: $(CORE_BUILD)/floorplan.odb $(call content_stamp,xbar_core-place,$(CORE_PLACE_INPUTS))
