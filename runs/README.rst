@@ -146,6 +146,15 @@ decided something.
      - 20.5k tracks
      - not run
      - 4,365.5 (synthesis)
+   * - core-cts-2
+     - 9da2857
+     - clock trees, hold sessions, global route
+     - -2,468.2 (trees); -3,885.8 (global routes)
+     - 
+     - -88.1 (FF, functional session)
+     - 159,867
+     - not run
+     - 
 
 Records
 -------
@@ -182,3 +191,5 @@ Records
 * ``core-place-5.rst``: the fifth top placement, within -50 ps: the
   schedulers' late state update, the grant-enable copies, the long nets on
   M4 to M7 and the repair at high effort.
+* ``core-cts-2.rst``: the trees and global route of the fifth placement, and
+  why setup falls from -21.5 ps to -2.47 ns in the tree stage.
