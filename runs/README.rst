@@ -155,6 +155,15 @@ decided something.
      - 159,867
      - not run
      - 
+   * - core-cts-2, cells kept
+     - this record's commit
+     - the same, test-mode session keeping its cells
+     - -835.3 (trees); -1,629.5 (global routes)
+     - 
+     - -88.1 (FF, functional session)
+     - 85,856
+     - not run
+     - 
 
 Records
 -------

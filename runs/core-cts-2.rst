@@ -73,7 +73,79 @@ Causes found
   which the buffers put on such a net take over, so that its short stubs
   also keep off M2 and M3.
 
-None of these was mended in this commit. They are the next work on the
+Trials on the same tree
+-----------------------
+
+Each trial reran one or both of our sessions on the flow's ``4_1_cts``
+database, with the same measurement as above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Trial
+     - Setup WNS, SS
+     - From ``u_rst_sync``
+   * - Test-mode session in steps: after shift hold / after the capture
+       slew repair / after capture hold
+     - -795.0 / -1,348.8 / -2,468.2 ps
+     - -551.1 / -1,348.7 / -2,468.2 ps
+   * - Test-mode session with every cell that it finds kept (it may add
+       cells, not resize or remove them)
+     - -835.3 ps
+     - -736.7 ps
+   * - The same, after a functional hold session that also kept its cells
+     - -1,269.4 ps
+     - -578.8 ps
+   * - Functional hold session with both corners loaded, each library on
+       its own corner
+     - -331.1 ps, hold -141.8 ps at FF (8 hold buffers)
+     - not read
+
+Keeping the cells in the test-mode session left its hold repair where it
+was (shift -162.8 ps and capture -162.8 ps at the cap, against -162.9 and
+-161.9), and capture mode had 228 slew misses at SS against 681. In shift
+mode no path from ``u_rst_sync`` missed hold before the session, so the
+slowing of the reset's tree served other ends. The two-corner hold session
+added only 8 buffers and left hold at -141.8 ps; not checked is whether the
+ends that miss hold at FF lack setup at SS as well, which the repair would
+not trade away.
+
+The committed flow
+------------------
+
+The test-mode session now keeps the cells that it finds (commit of this
+record). ``make core-grt`` on the same placement then gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Before
+     - Cells kept
+   * - Setup WNS at SS after the tree stage (``4_cts``)
+     - -2,468.2 ps
+     - -835.3 ps
+   * - From ``u_rst_sync``
+     - -2,468.2 ps
+     - -736.7 ps
+   * - Functional hold at FF (our session's report)
+     - -88.1 ps
+     - -88.1 ps
+   * - Shift and capture hold at FF, after their 2% of buffers
+     - -162.9 and -161.9 ps
+     - -162.8 and -162.8 ps
+   * - Global-route overflow
+     - 159,867 tracks
+     - 85,856 tracks (tightest 254% at (400.1, 54.7) um)
+   * - Setup at SS on the global routes, before and after the slew repair
+     - -3,533.8 and -3,885.8 ps
+     - -1,353.4 and -1,629.5 ps (12,402 buffers)
+
+What is still open from the list above: the reset's tree and the loop
+after the hold buffers, the tiles' delayed clocks against the output ports,
+and an overflow that no detailed route would clear. They are the next work on the
 top's tree: hold repair that sees setup at SS, no shift-mode hold on the
 reset's static paths, and a tile clock placement that leaves the tiles'
 outputs their budget.

@@ -9,6 +9,21 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 
+# FUNCTIONAL CELLS KEPT
+# This session sees neither the functional mode nor the slow corner, so its
+# repairs may add cells but not resize or remove those that are there. When
+# it could, it left the synchronous reset's tree 2.47 ns late at SS in the
+# functional mode (runs/core-cts-2.rst); kept, the same layout lost 39 ps
+# there instead of 1.7 ns, with the same test-mode hold and fewer slew
+# misses in capture (228 against 681).
+set kept_here {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend kept_here $inst
+  }
+}
+
 # SCAN SHIFT HOLD
 # Hold between the flops of one phase, and from each phase to the next.
 read_sdc $::env(SHIFT_SDC)
@@ -44,4 +59,7 @@ repair_design -slew_margin 10 -cap_margin 10
 catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT) }
 detailed_placement
 check_placement -verbose
+foreach inst $kept_here {
+  $inst setDoNotTouch 0
+}
 write_db $::env(DB_OUT)
