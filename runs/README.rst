@@ -156,7 +156,7 @@ decided something.
      - not run
      - 
    * - core-cts-2, cells kept
-     - this record's commit
+     - 7358235
      - the same, test-mode session keeping its cells
      - -835.3 (trees); -1,629.5 (global routes)
      - 

@@ -114,8 +114,7 @@ not trade away.
 The committed flow
 ------------------
 
-The test-mode session now keeps the cells that it finds (commit of this
-record). ``make core-grt`` on the same placement then gave:
+The test-mode session now keeps the cells that it finds (commit 7358235). ``make core-grt`` on the same placement then gave:
 
 .. list-table::
    :header-rows: 1
