@@ -76,3 +76,24 @@ core-equiv: $(CORE_EQUIV_NETLIST)
 	$(call equiv_check,xbar_core,$(RTL_FILES),$<,$(CORE_EQUIV_STAGES),$(CORE_EQUIV_WORK), \
 	  --blackbox xbar_tile --clock clk --clock pclk --clock test_clk --several-clocks \
 	  --constant scan_en=0 --remove-port scan_out)
+
+# SCHEDULER AGAINST ITS ONE-CYCLE FORM
+# The scheduler applies its last match to its pointers and weighted round
+# robin one cycle late. It is proved equal at its ports to the form that
+# applied it at once (model/sched_one_cycle), synthesized, from a reset of
+# core_rst_n held for two clk ticks: their registers hold different things,
+# so each power-up can't be compared. The RTL can be set on the command
+# line, for a run on a changed copy.
+SCHED_EQUIV_RTL  ?= rtl/xbar_pkg.sv rtl/xbar_rr_first.sv rtl/xbar_out_sched.sv
+SCHED_REF_RTL    := rtl/xbar_pkg.sv rtl/xbar_rr_pick.sv model/sched_one_cycle/xbar_out_sched.sv
+SCHED_REF_BUILD  := $(EQUIV_BUILD)/sched_one_cycle
+SCHED_EQUIV_WORK ?= $(EQUIV_BUILD)/sched
+
+$(SCHED_REF_BUILD)/xbar_out_sched.v: $(SCHED_REF_RTL) constraints/xbar_out_sched_equiv.sdc tools/synth.tcl
+	$(call synthesize,xbar_out_sched,$(SCHED_REF_RTL),constraints/xbar_out_sched_equiv.sdc,$(SCHED_REF_BUILD),) \
+	  > $(EQUIV_BUILD)/sched_one_cycle.log 2>&1 || { tail -20 $(EQUIV_BUILD)/sched_one_cycle.log; exit 1; }
+
+.PHONY: sched-equiv
+sched-equiv: $(SCHED_REF_BUILD)/xbar_out_sched.v
+	$(call equiv_check,xbar_out_sched,$(SCHED_EQUIV_RTL),$<,$(SCHED_REF_BUILD)/stages,$(SCHED_EQUIV_WORK), \
+	  --clock clk --reset core_rst_n=0 --reset-cycles 2)

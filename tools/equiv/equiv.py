@@ -38,6 +38,11 @@ def main():
     parser.add_argument("--several-clocks", action="store_true")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
+    # With a reset, both designs are compared from that reset held for the
+    # given clock ticks (mode reset) instead of each power-up of the netlist
+    # (mode replace): for designs whose registers differ in what they hold.
+    parser.add_argument("--reset", action="append", default=[])
+    parser.add_argument("--reset-cycles", type=int, default=2)
     args = parser.parse_args()
 
     # WORK FOLDER
@@ -84,9 +89,12 @@ def main():
         options.append("constants: {%s}" % ", ".join(c.replace("=", ": ") for c in args.constant))
     if args.several_clocks:
         options.append("control_rule: off")
+    if args.reset:
+        options.append("reset: {%s}" % ", ".join(r.replace("=", ": ") for r in args.reset))
+        options.append("reset_cycles: %d" % args.reset_cycles)
     with open(TEMPLATE) as template:
         job = string.Template(template.read()).substitute(
-            top=args.top, libraries=quoted(os.path.realpath(lib) for lib in args.lib),
+            top=args.top, mode="reset" if args.reset else "replace", libraries=quoted(os.path.realpath(lib) for lib in args.lib),
             clocks=quoted(args.clock), options="\n".join(options), wall=args.wall,
             threads=args.threads)
     with open(os.path.join(work, "job.yaml"), "w") as target:
