@@ -42,6 +42,9 @@ step tile-floorplan-check python3 scripts/check_floorplan.py --level tile \
 step tile-equiv make tile-equiv
 step tile-early signoff run signoff/xbar_tile.toml --early build/xbar_tile/placed.def --out build/ci/tile-early
 
+# SCHEDULER AGAINST ITS ONE-CYCLE FORM
+step sched-equiv make sched-equiv
+
 # TOP CONSTRAINTS ON ITS NETLIST
 step core-synth make core-synth
 step core-early signoff run signoff/xbar_core.toml --early build/xbar_core/synth/xbar_core.v --out build/ci/core-early
