@@ -102,6 +102,10 @@ database, with the same measurement as above:
      - -331.1 ps, hold -141.8 ps at FF (8 hold buffers)
      - not read
 
+A further trial that also kept the nets of the reset's buffer tree (320
+nets) in the test-mode session gave -1,743.3 ps, with 1,860 slew buffers in
+capture mode: not taken.
+
 Keeping the cells in the test-mode session left its hold repair where it
 was (shift -162.8 ps and capture -162.8 ps at the cap, against -162.9 and
 -161.9), and capture mode had 228 slew misses at SS against 681. In shift
@@ -114,7 +118,8 @@ not trade away.
 The committed flow
 ------------------
 
-The test-mode session now keeps the cells that it finds (commit 7358235). ``make core-grt`` on the same placement then gave:
+The test-mode session now keeps the cells that it finds (commit 7358235).
+``make core-grt`` on the same placement then gave:
 
 .. list-table::
    :header-rows: 1

@@ -20,9 +20,11 @@ Changes and their reasons
   weights). The accept reaches only ``match_valid`` and ``last_class``,
   through one gate. The moved pointer reaches the arbiter as a thermometer
   mask through one select (``xbar_rr_first``). The behaviour at the ports
-  is unchanged: the bench passes against the model with the same figures,
-  coverage is 100% of lines and branches, and the mutants give 86.7% and
-  95.0% in control with the same survivor as before.
+  is unchanged: ``make sched-equiv`` proves the scheduler equal at its
+  ports to the one-cycle form from a reset (commit 05044af), the bench
+  passes against the model with the same figures, coverage is 100% of
+  lines and branches, and the mutants give 86.7% and 95.0% in control with
+  the same survivor as before.
 * Grant enable (b3136b8). On the first placement with the change above
   (-72.0 ps) the worst path began with 215 ps of buffer tree on the one
   grant-enable register that the 64 class gates read. It is now registered

@@ -46,8 +46,9 @@ Changes after the freeze
   the head of the worst path of the next placement. The schedulers apply
   their last match to their pointers and weighted round robin one cycle
   late, from registers, and each scheduler has its own copy of the grant
-  enable. Behaviour at the ports is unchanged (bench against the model,
-  coverage, mutants as before). The top then has 36,159 cells, 3,965 flops
+  enable. Behaviour at the ports is unchanged: the scheduler is
+  proved equal to its one-cycle form from a reset (``make sched-equiv``),
+  and the bench against the model, coverage and mutants are as before. The top then has 36,159 cells, 3,965 flops
   and 4,365.5 um2 at synthesis (``make core-synth``); the tile, its outline
   and the die do not change (``core-place-5.rst``).
 
