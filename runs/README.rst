@@ -158,7 +158,7 @@ decided something.
    * - core-cts-2, cells kept
      - 7358235
      - the same, test-mode session keeping its cells
-     - -835.3 (trees); -1,629.5 (global routes)
+     - -1,062.8 (trees); -1,629.5 (global routes)
      - 
      - -88.1 (FF, functional session)
      - 85,856

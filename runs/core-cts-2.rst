@@ -11,9 +11,15 @@ Figures
 -------
 
 Setup at SS and the worst path from the core's reset synchroniser were
-read in a session of our own with the slow corner alone and propagated
-clocks (the scripts under ``build/xbar_core/diag``, not committed); the flow's
-own report after its post-tree repair read -331.6 ps for the same stage.
+read in a session of our own with the slow corner alone, the functional
+constraints read as after the tree (``::clock_tree_built`` set, so that the
+port budgets count from the propagated clocks) and propagated clocks (the
+scripts under ``build/xbar_core/diag``, not committed). It gives the flow's
+own figure after its post-tree repair, -331.6 ps. A first reading of these
+databases with the constraints read before the clocks were propagated gave
+other port figures (-724.1, -795.8 and -835.3 ps where this table has
+-331.6, -440.2 and -1,062.8 ps); a commit message of 7358235 quotes the
+-835.3 ps of that reading, which this table corrects.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +34,11 @@ own report after its post-tree repair read -331.6 ps for the same stage.
      - +39.4 ps
      - +6.0 ps
    * - After the tree and the flow's repair (``4_1_cts``)
-     - -724.1 ps
+     - -331.6 ps
      - -239.7 ps
      - 
    * - Then the functional hold session (FF, 3,358 hold buffers, cap 5%)
-     - -795.8 ps
+     - -440.2 ps
      - -241.2 ps
      - -88.1 ps
    * - Then the test-mode session (``4_cts``; 1,412 and 1,446 hold buffers
@@ -64,9 +70,11 @@ Causes found
 * The hold buffers of both sessions lengthen the loop: after the trial
   setup repair the worst loop path runs 2,164 um of wire (805 um placed),
   800 ps of it in buffers.
-* The tiles' clock pins, delayed to centre the flit inputs' hold, put the
-  tiles' outputs 598 ps behind the output ports' budget (``out_flit`` from
-  ``u_tile3``, -984.1 ps in the trial).
+* The test-mode hold buffers sit on the flit inputs, whose shift-mode
+  hold misses by up to 163 ps: after the committed session
+  ``in_flit[5901]`` reaches ``u_tile4`` through 1,059 um of wire for
+  11.9 um between its ends, 1,030 ps of it in buffers, and misses
+  functional setup by 1,062.8 ps.
 * The overflow grows from 20.5k to 160k tracks between placement and the
   global route, with some 6,200 hold buffers and the slew repair's
   13,680. Not measured: how much the long nets' layer range adds to it,
@@ -88,14 +96,14 @@ database, with the same measurement as above:
      - From ``u_rst_sync``
    * - Test-mode session in steps: after shift hold / after the capture
        slew repair / after capture hold
-     - -795.0 / -1,348.8 / -2,468.2 ps
+     - -663.1 / -1,348.8 / -2,468.2 ps
      - -551.1 / -1,348.7 / -2,468.2 ps
    * - Test-mode session with every cell that it finds kept (it may add
        cells, not resize or remove them)
-     - -835.3 ps
+     - -1,062.8 ps (from ``in_flit[5901]``)
      - -736.7 ps
    * - The same, after a functional hold session that also kept its cells
-     - -1,269.4 ps
+     - -1,773.7 ps
      - -578.8 ps
    * - Functional hold session with both corners loaded, each library on
        its own corner
@@ -103,7 +111,8 @@ database, with the same measurement as above:
      - not read
 
 A further trial that also kept the nets of the reset's buffer tree (320
-nets) in the test-mode session gave -1,743.3 ps, with 1,860 slew buffers in
+nets) in the test-mode session gave -2,443.2 ps (-1,603.1 ps from
+``u_rst_sync``), with 1,860 slew buffers in
 capture mode: not taken.
 
 Keeping the cells in the test-mode session left its hold repair where it
@@ -130,7 +139,7 @@ The test-mode session now keeps the cells that it finds (commit 7358235).
      - Cells kept
    * - Setup WNS at SS after the tree stage (``4_cts``)
      - -2,468.2 ps
-     - -835.3 ps
+     - -1,062.8 ps, a flit input's path through test-mode hold buffers
    * - From ``u_rst_sync``
      - -2,468.2 ps
      - -736.7 ps
@@ -147,9 +156,9 @@ The test-mode session now keeps the cells that it finds (commit 7358235).
      - -3,533.8 and -3,885.8 ps
      - -1,353.4 and -1,629.5 ps (12,402 buffers)
 
-What is still open from the list above: the reset's tree and the loop
-after the hold buffers, the tiles' delayed clocks against the output ports,
-and an overflow that no detailed route would clear. They are the next work on the
-top's tree: hold repair that sees setup at SS, no shift-mode hold on the
-reset's static paths, and a tile clock placement that leaves the tiles'
-outputs their budget.
+What is still open from the list above: the reset's tree (-736.7 ps), the
+flit inputs behind the test-mode hold buffers (-1,062.8 ps), the loop after
+the hold buffers, and an overflow that no detailed route would clear. They
+are the next work on the top's tree: hold repair that sees setup at SS, and
+test-mode hold on the flit inputs and near the reset's tree that does not
+cost their functional setup.

@@ -13,9 +13,9 @@ set ::clock_tree_built 1
 # This session sees neither the functional mode nor the slow corner, so its
 # repairs may add cells but not resize or remove those that are there. When
 # it could, it left the synchronous reset's tree 2.47 ns late at SS in the
-# functional mode (runs/core-cts-2.rst); kept, the same layout lost 39 ps
-# there instead of 1.7 ns, with the same test-mode hold and fewer slew
-# misses in capture (228 against 681).
+# functional mode (runs/core-cts-2.rst); kept, the same layout lost 623 ps
+# of functional setup here instead of 2.03 ns, with the same test-mode hold
+# and fewer slew misses in capture (228 against 681).
 set kept_here {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![$inst isDoNotTouch] } {
