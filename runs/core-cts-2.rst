@@ -112,8 +112,10 @@ database, with the same measurement as above:
 
 A further trial that also kept the nets of the reset's buffer tree (320
 nets) in the test-mode session gave -2,443.2 ps (-1,603.1 ps from
-``u_rst_sync``), with 1,860 slew buffers in
-capture mode: not taken.
+``u_rst_sync``), with 1,860 slew buffers in capture mode; another that kept
+the 32,768 nets of the flit ports and the tiles' flit pins instead gave
+-1,463.4 ps, all of it on the reset's tree, with the same 2% of hold
+buffers spent elsewhere. Neither was taken.
 
 Keeping the cells in the test-mode session left its hold repair where it
 was (shift -162.8 ps and capture -162.8 ps at the cap, against -162.9 and
