@@ -65,14 +65,12 @@ set_input_delay {*}$phase0 -max 4000 [get_ports scan_en]
 set_input_delay {*}$phase0 -min 0 [get_ports scan_en]
 
 # RESET
-# In test mode rst_n is a synchronous input to test_clk, so the first
-# phase-0 edge after its release comes on a known test_clk edge. It gets the
-# scan ports' share of the period, counted from the mean arrival of test_clk
-# as the port budgets are. (Timing it from the test_clk pin instead moves the
-# budgets that the specification fixes.)
-set test [at_mean_arrival test_clk]
-set_input_delay {*}$test -max 1000 [get_ports rst_n]
-set_input_delay {*}$test -min 0 [get_ports rst_n]
+# In test mode rst_n is a synchronous input to test_clk from the tester, so
+# the first phase-0 edge after its release comes on a known test_clk edge.
+# It is timed at the test_clk pin, not from the registers' mean arrival, and
+# gets the scan ports' share of the period.
+set_input_delay -clock test_clk -max 1000 [get_ports rst_n]
+set_input_delay -clock test_clk -min 0 [get_ports rst_n]
 
 # FLITS
 # Each tile's slice of the flit ports is timed against that tile's phase,

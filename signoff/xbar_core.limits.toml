@@ -84,6 +84,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
+name = ["rst_n"]                   # in test modes a synchronous input to test_clk from the tester, timed at the pin
+modes = ["shift", "capture"]
+driver = "BUFx4_ASAP7_75t_R"
+against = "pin"
+
+[[timing.port]]
 name = ["clk", "pclk", "test_clk", "rst_n", "presetn", "test_mode"]
 modes = ["func", "shift", "capture"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -91,3 +97,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[goal]]
 figure = "bench_port_flits_per_kcycle"   # delivered flits per output per 1000 cycles, uniform load
 min = 500
+
+[[goal]]
+figure = "die_area_um2"            # eight tiles of 74.304 x 79.92 um and channels of at most 12 um: (8 x 74.304 + 4 x 12) x (79.92 + 2 x 12) = 66,761 um2
+max = 66800

@@ -101,8 +101,8 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# In test mode rst_n is a synchronous input to test_clk, with a budget
-# counted from the mean arrival of test_clk.
+# In test mode rst_n is a synchronous input to test_clk from the tester,
+# timed at the test_clk pin (the limits set the reference).
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift", "capture"]

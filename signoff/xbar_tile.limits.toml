@@ -21,3 +21,7 @@ name = ["clk"]                     # the tile's shift phase at its clock pin
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"            # outline at 50% utilisation of 2,792.6 um2 synthesized: 74.304 x 79.92 um = 5,938 um2
+max = 6000
