@@ -245,3 +245,79 @@ requirements, the plan and the interface specification.
      - minor
      - Open: capture timing at the top has not been run on a clock tree.
      - Top capture timing; open in ``signoff/pending``.
+
+Review of revision 2 (closing the top)
+--------------------------------------
+
+The plan's second revision (Closing the top, in the implementation plan) was
+reviewed by a reviewer who read the requirements, the plan with that revision
+and the plan as built, and worked cases through the revision. Each fault below
+changed the plan. The last column names the run or test that covers the fix,
+and says where that run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The fifth placement's allocation loop misses by 21.5 ps at SS with
+       ideal clocks. With a real tree the top's flops sit at the tap delay
+       plus the tiles' 234 ps of insertion, and where launch and capture
+       share no leaf the 5% OCV on both costs about 23 ps more, so the loop
+       would stand near -45 ps before any global-route detour.
+     - blocker
+     - The loop leaves placement with at least +30 ps at SS with ideal
+       clocks, OCV and uncertainty in. Its registers hang from one tap and
+       share their leaf tree as far as fanout allows.
+     - The placement record's worst loop path at ideal clocks, and the
+       same paths read again with propagated clocks after the trees
+       (``runs/`` placement and tree-stage records).
+   * - CR-2
+     - The ``scan_en`` retiming flop of a phase, clocked straight from its
+       tiles' tap, leads their flops by the tiles' 234 ps of insertion: a
+       phase spread of about 234 ps against 100 ps, and a mean arrival that
+       leaves the tiles' port registers 234 ps away. Phase 0 also clocks the
+       APB registers through ``u_pclk_mux``, which was not at the root. In
+       function mode the flop runs on ``clk`` behind its mux but cleared by
+       the test-clock reset, a crossing that was not listed.
+     - blocker
+     - The flop's clock passes a delay matched to the tiles' insertion at
+       SS and FF; the flop is cleared by the core reset; ``u_pclk_mux``
+       sits at the root and drives a branch of the same structure.
+     - The clock report of the built tree (tap latency, phase spread and
+       port-register spread at SS and FF in every mode), the phase-skew
+       check, the sign-off's crossings and the four-state reset
+       simulation.
+   * - CR-3
+     - With only the mux outputs declared exclusive, a test-mode
+       ``in_flit`` delay on ``shift_phase1`` (launched at 2.5 ns) is
+       captured by the ``clk`` copy at 3.0 ns: about -65 ps of false setup
+       on 4,096 flit inputs, so the repair leaves the real shift-mode hold
+       miss there alone. With ``test_mode`` free the retimed ``scan_en``
+       nets are timed at 1 GHz.
+     - major
+     - The implementation constraints group the clocks by mode at their
+       masters as physically exclusive, cut scan paths and the retimed
+       ``scan_en`` nets for ``clk``, and before any repair compare on
+       sample endpoints the merged slack with the worse per-mode figure.
+     - That comparison in the flow's log, and per-mode setup and hold
+       before and after the repair in the tree-stage record.
+   * - CR-4
+     - ``rst_n`` rises at t = 0 and a write that lowers ``CREDIT_INIT[1]``
+       from 16 to 2 reaches the core's copy at 1 ns. The counts are held at
+       ``CREDIT_INIT`` until the core leaves reset, 3 + N edges later with N
+       reset pipeline stages, so the RTL starts from 2; ``apb_pready`` rises
+       at least 10 ns later, so the rule "counts if it completes before
+       ``rst_n`` rises" has the model start from 16, and the grants differ.
+     - major
+     - The specification states that between the release of ``rst_n`` and
+       the counts leaving reset plus the write's acknowledge latency either
+       value may be used, and the bench accepts both there; outside that
+       window the rule stands.
+     - Bench run ``credit_init``, with writes placed before, inside and
+       after the window.
