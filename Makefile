@@ -23,6 +23,7 @@ endef
 include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/core/core.mk
+-include flow/core/reports.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/ir.mk
