@@ -7,8 +7,10 @@
     "rtl/xbar_clock_buf.sv",
     "rtl/xbar_sync.sv",
     "rtl/xbar_reset_sync.sv",
+    "rtl/xbar_reset_copy.sv",
     "rtl/xbar_tile.sv",
     "rtl/xbar_shift_clk_gen.sv",
+    "rtl/xbar_scan_en_retime.sv",
     "rtl/xbar_apb_regs.sv",
     "rtl/xbar_req_tracker.sv",
     "rtl/xbar_req_bank.sv",

@@ -443,33 +443,55 @@ Resets
      - Minimum length
      - Clears
    * - ``rst_n``
-     - 16 cycles of ``clk``. In test mode also 4 cycles of ``test_clk``.
+     - 4 cycles of ``clk``. In test mode also 4 cycles of ``test_clk``.
      - Request tracker, allocator, credit counts (held at ``CREDIT_INIT``),
-       skid state, flit pipeline, grant and output registers, shift-clock
-       generator. Also the port rows' VC queues, output buffers and credit
-       state.
+       skid state, flit pipeline, grant and output registers, ``scan_en``
+       retiming, shift-clock generator. Also the port rows' VC queues,
+       output buffers and credit state.
    * - ``presetn``
      - 4 cycles of ``pclk``, with ``clk`` running.
      - APB registers, both halves of the configuration crossing, and the
        core's copy of the configuration.
 
-* From the second rising edge of ``clk`` after ``rst_n`` falls until the
+``rst_n`` asserts the core reset at once in a synchroniser, which drives one
+registered copy for each group of registers. The copies fall at the first
+rising edge of ``clk`` after ``rst_n`` falls, or at the second if ``rst_n``
+falls close to that edge, and the registers, which have a synchronous reset,
+clear at the edge after that. Every register is one copy away from the
+synchroniser, so all of them enter and leave reset on the same edge.
+
+* From the third rising edge of ``clk`` after ``rst_n`` falls until the
   core leaves reset, the core grants nothing, ignores ``req_*``, ``in_flit``
   and ``credit_return``, and drives ``out_valid``, ``out_class``,
-  ``gnt_valid`` and ``gnt_vc`` low. The outputs are registers with a
-  synchronous reset behind a synchroniser that asserts at once, so they
-  fall at the first or the second edge, depending on where ``rst_n`` falls
-  in the cycle, and not with ``rst_n`` itself. Flits in flight are dropped, on both sides of the core together.
-  The tiles have no reset, so commands already in their registers still act:
-  ``out_flit`` may change in the three cycles after ``rst_n`` falls while
-  ``out_valid`` stays low.
-* The core leaves reset by the third rising edge of ``clk`` after ``rst_n``
-  rises. A head shown from the first cycle after the release on is taken
-  when the core leaves reset, because heads are levels.
-* ``rst_n`` alone does not touch the configuration. A ``CREDIT_INIT`` write
-  that completes (``apb_pready`` high) before ``rst_n`` rises is the value
-  that the counts start from. A write that completes later takes effect at
-  the next reset.
+  ``gnt_valid`` and ``gnt_vc`` low. These outputs fall at the second or the
+  third edge, depending on where ``rst_n`` falls in the cycle, and not with
+  ``rst_n`` itself. Flits in flight are dropped, on both sides of the core
+  together. The tiles have no reset, so commands already in their registers
+  still act: ``out_flit`` may change in the four cycles after ``rst_n``
+  falls while ``out_valid`` stays low.
+* The minimum length of ``rst_n`` covers this entry: up to two edges for the
+  copies to fall, one for the registers to clear and one for the tiles' last
+  command, so four rising edges of ``clk``.
+* The core leaves reset by the fourth rising edge of ``clk`` after ``rst_n``
+  rises. The synchroniser releases at the second edge, the copies at the
+  third, and the registers take their first new values at the fourth. A
+  head shown from the first cycle after the release on is taken when the
+  core leaves reset, because heads are levels.
+* ``rst_n`` alone does not touch the configuration. The counts load
+  ``CREDIT_INIT`` at every edge while the core is in reset, for the last
+  time at the third rising edge of ``clk`` after ``rst_n`` rises. The core's
+  copy of a write loads three or four rising edges of ``pclk`` before
+  ``apb_pready`` rises, so a write that completes shortly after the release
+  may still be in the counts:
+
+  * A ``CREDIT_INIT`` write whose ``apb_pready`` rises before ``rst_n``
+    rises is the value that the counts start from.
+  * A write whose ``apb_pready`` rises after the fourth rising edge of
+    ``pclk`` that follows the fourth rising edge of ``clk`` after the
+    release takes effect at the next reset.
+  * For a write whose ``apb_pready`` rises between these two points, the
+    counts may start from either value.
+
 * ``presetn`` alone returns the configuration to its reset values while
   traffic goes on. The counts keep their values, and new weights and
   ``GRANT_EN`` = 1 apply from the cycle in which the reset reaches the core.
@@ -512,8 +534,9 @@ and reads 0.
      - ``STATUS``
      - RO
      - 0x0000_0001
-     - Bit 0 ``CORE_RESET``: the core is in reset, as seen at the time of
-       the read.
+     - Bit 0 ``CORE_RESET``: the core is in reset, as seen on ``clk``
+       during the read. It reads 1 from the second or third rising edge of
+       ``clk`` after ``rst_n`` falls until the core leaves reset.
    * - 0x010 + 4c
      - ``CREDIT_INIT[c]``
      - RW
@@ -547,6 +570,7 @@ and reads 0.
   the next data-class match of that output, and a turn whose count already
   reaches the new weight ends there.
 * A new ``CREDIT_INIT`` does not change the counts until the next ``rst_n``.
+  Resets gives the rule for a write close to the release of ``rst_n``.
 * Bits not listed read 0 and are ignored on write.
 
 Test mode
@@ -565,22 +589,37 @@ after phase ``n-1``.
    * - ``shift_phase0``
      - The top level (both domains), ``u_tile0``, ``u_tile1``
    * - ``shift_phase1``
-     - ``u_tile2``, ``u_tile3``
+     - ``u_tile2``, ``u_tile3``, and the top's ``scan_en`` retiming
+       for them
    * - ``shift_phase2``
-     - ``u_tile4``, ``u_tile5``
+     - ``u_tile4``, ``u_tile5``, and the top's ``scan_en`` retiming
+       for them
    * - ``shift_phase3``
-     - ``u_tile6``, ``u_tile7``
+     - ``u_tile6``, ``u_tile7``, and the top's ``scan_en`` retiming
+       for them
 
-* ``rst_n`` is timed as a synchronous input to ``test_clk`` in test mode. If
-  it rises before rising edge n of ``test_clk``, ``shift_phase0`` first rises
-  at edge n+2, and phases 1, 2 and 3 follow at edges n+3, n+4 and n+5.
-  ``rst_n`` must stay high through shift and capture.
+* ``rst_n`` is timed as a synchronous input to ``test_clk`` in test mode.
+  The phases stand still while it is low. If it rises before rising edge n
+  of ``test_clk``, ``shift_phase0`` first rises at edge n+2, and phases 1, 2
+  and 3 follow at edges n+3, n+4 and n+5. ``rst_n`` must stay high through
+  shift and capture.
+* The core reset runs on phase 0. Counting phase-0 edges from the release of
+  ``rst_n``, the synchroniser releases at edge 2, the reset copies at edge 3,
+  and the core leaves reset at edge 4. Because the phases stand still, a
+  reset asserted in test mode alone reaches the copies only at edge 1, and
+  the registers then clear at edges 2 and 3.
 * ``scan_en`` is sampled by ``shift_phase0``, and reaches the flops of phases
   1, 2 and 3 at their next rising edge after that, in that order. A value
-  sampled at phase-0 edge k therefore governs edge k+1 of every phase. From
-  ``rst_n`` until each phase first samples it, the retimed ``scan_en`` of
-  that phase is 0, so the first edge of every phase after the release is a
-  capture edge.
+  sampled at phase-0 edge k, from edge 4 on, therefore governs edge k+1 of
+  every phase.
+* The retiming flop of each phase runs on that phase and is cleared by the
+  core reset, so the retimed ``scan_en`` is 0 until the core leaves reset.
+  The first four rising edges of every phase after the release are
+  therefore capture edges. This needs the retiming flops cleared before the
+  release, which ``rst_n`` does when it is asserted for its minimum length
+  with ``clk`` running, before ``test_mode`` is set. After a reset asserted
+  in test mode alone, the first two edges of every phase may shift or
+  capture, and edges 3 and 4 capture.
 * Each chain's ``scan_in`` is sampled, and its ``scan_out`` changes, on the
   phase that clocks the chain. The top-level chains use phase 0.
 * Capture uses the same clocks with ``scan_en`` low.

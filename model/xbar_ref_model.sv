@@ -7,6 +7,14 @@ package xbar_ref_model_pkg;
   localparam int PIPE_SLOTS   = 8;                 // matches in flight per output, by cycle modulo 8
   localparam int NEVER        = 32'h3fff_ffff;
 
+  // RESET LATENCIES
+  // Counted in rising edges of clk after rst_n changes. The outputs fall at
+  // edge 2 or 3, and the core leaves reset by edge 4, so the model takes one
+  // or two functional edges after rst_n falls and up to four reset edges
+  // after it rises.
+  localparam int RESET_ENTRY_EDGES = 3;
+  localparam int RESET_EXIT_EDGES  = 4;
+
   typedef logic [FLIT_BITS-1:0] flit_t;
 
   // APB REGISTER MAP
@@ -148,9 +156,12 @@ package xbar_ref_model_pkg;
     bit core_rst;
     int release_cycles;
     int exit_latency;                             // cycles in reset after rst_n is first seen high
+    int fall_cycles;
+    int entry_latency;                            // functional cycles after rst_n is first seen low
     int events_applied;                           // configuration events taken, kept for the testbench
     int cycle;
     string error;
+    bit [127:0] read_seen;                        // values of the register under read, over its window
 
     // REQUEST REGISTERS
     bit head_valid [NUM_PORTS][NUM_VCS];
@@ -203,8 +214,11 @@ package xbar_ref_model_pkg;
       config_reset();
       core_rst       = 1;
       release_cycles = 0;
-      exit_latency   = 2;
+      exit_latency   = RESET_EXIT_EDGES;
+      fall_cycles    = 0;
+      entry_latency  = 1;
       events_applied = 0;
+      read_seen      = '0;
       cycle          = 0;
       error          = "";
       foreach (out_flit_q[o])
@@ -226,6 +240,8 @@ package xbar_ref_model_pkg;
       if (grant_en != other.grant_en || core_rst != other.core_rst || events_applied != other.events_applied)
         return 0;
       if (core_rst && (release_cycles != other.release_cycles || exit_latency != other.exit_latency))
+        return 0;
+      if (fall_cycles != other.fall_cycles || (fall_cycles > 0 && entry_latency != other.entry_latency))
         return 0;
       for (int c = 0; c < NUM_CLASSES; c++)
         if (credit_init[c] != other.credit_init[c])
@@ -289,6 +305,15 @@ package xbar_ref_model_pkg;
     endfunction
 
     // STATE READ OVER APB
+    // The APB side reads the reset as the core's registers see it
+    function bit reset_seen();
+      return core_rst || (fall_cycles > 0 && fall_cycles >= entry_latency);
+    endfunction
+
+    function int count_read(int o, int c);
+      return reset_seen() ? credit_init[c] : count[o][c];
+    endfunction
+
     function int skid_occupied(int o);
       int n = 0;
       for (int k = 0; k < SKID_DEPTH; k++)
@@ -409,15 +434,18 @@ package xbar_ref_model_pkg;
       bit live [NUM_PORTS][NUM_VCS];
       int count_next [NUM_PORTS][NUM_CLASSES];
 
-      // reset held
-      if (!rst_n) begin
+      // reset held, once the functional edges after the fall are spent
+      if (!rst_n && (core_rst || fall_cycles >= entry_latency)) begin
         core_rst       = 1;
         release_cycles = 0;
+        fall_cycles    = 0;
         reset_state();
         clear_heads();
         cycle++;
         return;
       end
+      if (!rst_n)
+        fall_cycles++;
 
       // rst_n released, core still in reset
       if (core_rst) begin

@@ -1,7 +1,8 @@
 // Allocator making at most one match per input and per output each cycle.
 module xbar_allocator import xbar_pkg::*; (
   input  logic                                       clk,
-  input  logic                                       core_rst_n,
+  input  logic [NUM_PORTS-1:0]                       sched_rst_n,    // by output
+  input  logic                                       accept_rst_n,   // every input's accept
   input  logic [NUM_PORTS*NUM_CLASSES*NUM_PORTS-1:0] request,        // registered, [(o*4 + c)*16 + i]
   input  logic [NUM_PORTS*NUM_VCS-1:0]               vc_live,
   input  logic [NUM_PORTS*NUM_VCS*PORT_BITS-1:0]     vc_dest,
@@ -42,7 +43,7 @@ module xbar_allocator import xbar_pkg::*; (
   for (genvar out_port = 0; out_port < NUM_PORTS; out_port++) begin : g_output
     xbar_out_sched u_sched (
       .clk          (clk),
-      .core_rst_n   (core_rst_n),
+      .core_rst_n   (sched_rst_n[out_port]),
       .request      (request[out_port*NUM_CLASSES*NUM_PORTS +: NUM_CLASSES*NUM_PORTS]),
       .stop         (credit_stop[out_port*NUM_CLASSES +: NUM_CLASSES]),
       .low          (credit_low[out_port*NUM_CLASSES +: NUM_CLASSES]),
@@ -62,7 +63,7 @@ module xbar_allocator import xbar_pkg::*; (
   for (genvar in_port = 0; in_port < NUM_PORTS; in_port++) begin : g_input
     xbar_in_accept u_accept (
       .clk         (clk),
-      .core_rst_n  (core_rst_n),
+      .core_rst_n  (accept_rst_n),
       .offer       (offer_by_input[in_port]),
       .offer_class (offer_class),
       .vc_live     (vc_live[in_port*NUM_VCS +: NUM_VCS]),

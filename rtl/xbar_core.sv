@@ -34,14 +34,34 @@ module xbar_core import xbar_pkg::*; (
 
   localparam int HALF_PORTS = NUM_PORTS / 2;
   localparam int CLOCK_GROUPS = 4;               // tile pairs, one shift phase each
+  localparam int OUTPUT_GROUP = 4;               // outputs per reset copy in the loop
 
   // Clocks and resets
   logic [CLOCK_GROUPS-1:0] shift_phase;
-  logic [CLOCK_GROUPS-1:0] scan_en_phase;
   logic [CLOCK_GROUPS-1:0] clk_group;
   logic                    pclk_muxed;
   logic                    core_clk;
   logic                    core_rst_n;
+
+  // Reset copies
+  logic                                 apb_rst_n;
+  logic                                 tracker_north_rst_n;
+  logic                                 tracker_south_rst_n;
+  logic [NUM_PORTS/OUTPUT_GROUP-1:0]    request_group_rst_n;
+  logic [NUM_PORTS/OUTPUT_GROUP-1:0]    sched_group_rst_n;
+  logic [NUM_PORTS-1:0]                 request_rst_n;         // by output
+  logic [NUM_PORTS-1:0]                 sched_rst_n;           // by output
+  logic                                 accept_rst_n;
+  logic                                 credit_north_rst_n;
+  logic                                 credit_south_rst_n;
+  logic                                 flit_ctrl_north_rst_n;
+  logic                                 flit_ctrl_south_rst_n;
+  logic [CLOCK_GROUPS-1:0]              retime_rst_n;
+
+  // Scan enable
+  logic [CLOCK_GROUPS-1:0] retime_source;
+  logic [CLOCK_GROUPS-1:0] scan_en_retimed;
+  logic [CLOCK_GROUPS-1:0] scan_en_phase;
 
   // Configuration
   logic [NUM_PORTS-1:0]                   cfg_grant_en;
@@ -81,12 +101,9 @@ module xbar_core import xbar_pkg::*; (
 
   // SHIFT CLOCKS
   xbar_shift_clk_gen u_shift_clk_gen (
-    .test_clk      (test_clk),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .shift_phase   (shift_phase),
-    .scan_en_phase (scan_en_phase)
+    .test_clk    (test_clk),
+    .rst_n       (rst_n),
+    .shift_phase (shift_phase)
   );
 
   // CLOCK SELECTION
@@ -134,6 +151,173 @@ module xbar_core import xbar_pkg::*; (
     .rst_n_sync (core_rst_n)
   );
 
+  // RESET COPIES
+  // Each copy serves one group of at most a few hundred flops and is placed
+  // with it. Every flop of the core domain is exactly one copy away from
+  // u_rst_sync, so all of them leave reset on the same edge.
+  xbar_reset_copy u_rst_copy_apb (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (apb_rst_n)
+  );
+
+  xbar_reset_copy u_rst_copy_tracker_north (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (tracker_north_rst_n)
+  );
+
+  xbar_reset_copy u_rst_copy_tracker_south (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (tracker_south_rst_n)
+  );
+
+  xbar_reset_copy u_rst_copy_requests_north0 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (request_group_rst_n[0])
+  );
+
+  xbar_reset_copy u_rst_copy_requests_north1 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (request_group_rst_n[1])
+  );
+
+  xbar_reset_copy u_rst_copy_requests_south0 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (request_group_rst_n[2])
+  );
+
+  xbar_reset_copy u_rst_copy_requests_south1 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (request_group_rst_n[3])
+  );
+
+  xbar_reset_copy u_rst_copy_sched0 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (sched_group_rst_n[0])
+  );
+
+  xbar_reset_copy u_rst_copy_sched1 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (sched_group_rst_n[1])
+  );
+
+  xbar_reset_copy u_rst_copy_sched2 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (sched_group_rst_n[2])
+  );
+
+  xbar_reset_copy u_rst_copy_sched3 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (sched_group_rst_n[3])
+  );
+
+  xbar_reset_copy u_rst_copy_accept (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (accept_rst_n)
+  );
+
+  xbar_reset_copy u_rst_copy_credit_north (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (credit_north_rst_n)
+  );
+
+  xbar_reset_copy u_rst_copy_credit_south (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (credit_south_rst_n)
+  );
+
+  xbar_reset_copy u_rst_copy_flit_ctrl_north (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (flit_ctrl_north_rst_n)
+  );
+
+  xbar_reset_copy u_rst_copy_flit_ctrl_south (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (flit_ctrl_south_rst_n)
+  );
+
+  for (genvar out_port = 0; out_port < NUM_PORTS; out_port++) begin : g_output_reset
+    assign request_rst_n[out_port] = request_group_rst_n[out_port / OUTPUT_GROUP];
+    assign sched_rst_n[out_port] = sched_group_rst_n[out_port / OUTPUT_GROUP];
+  end
+
+  // SCAN ENABLE RETIMING
+  // Each phase takes the enable from the phase before it, so a change reaches
+  // the phases in order and each group has a whole shift period to spread it.
+  // Each flop runs on its group's clock and clears with the core reset
+  // through a copy of its own, so every retimed enable stays 0 until the core
+  // leaves reset.
+  assign retime_source = {scan_en_retimed[CLOCK_GROUPS-2:0], scan_en};
+
+  xbar_reset_copy u_rst_copy_scan_en0 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (retime_rst_n[0])
+  );
+
+  xbar_scan_en_retime u_scan_en_retime0 (
+    .clk        (clk_group[0]),
+    .core_rst_n (retime_rst_n[0]),
+    .scan_en    (retime_source[0]),
+    .retimed    (scan_en_retimed[0])
+  );
+
+  xbar_reset_copy u_rst_copy_scan_en1 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (retime_rst_n[1])
+  );
+
+  xbar_scan_en_retime u_scan_en_retime1 (
+    .clk        (clk_group[1]),
+    .core_rst_n (retime_rst_n[1]),
+    .scan_en    (retime_source[1]),
+    .retimed    (scan_en_retimed[1])
+  );
+
+  xbar_reset_copy u_rst_copy_scan_en2 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (retime_rst_n[2])
+  );
+
+  xbar_scan_en_retime u_scan_en_retime2 (
+    .clk        (clk_group[2]),
+    .core_rst_n (retime_rst_n[2]),
+    .scan_en    (retime_source[2]),
+    .retimed    (scan_en_retimed[2])
+  );
+
+  xbar_reset_copy u_rst_copy_scan_en3 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_copy (retime_rst_n[3])
+  );
+
+  xbar_scan_en_retime u_scan_en_retime3 (
+    .clk        (clk_group[3]),
+    .core_rst_n (retime_rst_n[3]),
+    .scan_en    (retime_source[3]),
+    .retimed    (scan_en_retimed[3])
+  );
+
+  assign scan_en_phase = scan_en_retimed & {CLOCK_GROUPS{test_mode}};
+
   // APB REGISTERS
   xbar_apb_regs u_apb_regs (
     .pclk            (pclk_muxed),
@@ -147,7 +331,7 @@ module xbar_core import xbar_pkg::*; (
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .clk             (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (apb_rst_n),
     .credit_count    (credit_count),
     .skid_occupied   (skid_occupied),
     .skid_waiting    (skid_waiting),
@@ -159,7 +343,7 @@ module xbar_core import xbar_pkg::*; (
   // REQUEST TRACKERS
   xbar_req_tracker u_tracker_north (
     .clk        (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (tracker_north_rst_n),
     .req_valid  (req_valid[0 +: HALF_PORTS*NUM_VCS]),
     .req_dest   (req_dest[0 +: HALF_PORTS*NUM_VCS*PORT_BITS]),
     .req_class  (req_class[0 +: HALF_PORTS*NUM_VCS*CLASS_BITS]),
@@ -172,7 +356,7 @@ module xbar_core import xbar_pkg::*; (
 
   xbar_req_tracker u_tracker_south (
     .clk        (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (tracker_south_rst_n),
     .req_valid  (req_valid[HALF_PORTS*NUM_VCS +: HALF_PORTS*NUM_VCS]),
     .req_dest   (req_dest[HALF_PORTS*NUM_VCS*PORT_BITS +: HALF_PORTS*NUM_VCS*PORT_BITS]),
     .req_class  (req_class[HALF_PORTS*NUM_VCS*CLASS_BITS +: HALF_PORTS*NUM_VCS*CLASS_BITS]),
@@ -188,7 +372,7 @@ module xbar_core import xbar_pkg::*; (
     .FIRST_OUTPUT (0)
   ) u_requests_north (
     .clk        (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (request_rst_n[0 +: HALF_PORTS]),
     .req_valid  (req_valid),
     .req_dest   (req_dest),
     .req_class  (req_class),
@@ -201,7 +385,7 @@ module xbar_core import xbar_pkg::*; (
     .FIRST_OUTPUT (HALF_PORTS)
   ) u_requests_south (
     .clk        (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (request_rst_n[HALF_PORTS +: HALF_PORTS]),
     .req_valid  (req_valid),
     .req_dest   (req_dest),
     .req_class  (req_class),
@@ -213,7 +397,8 @@ module xbar_core import xbar_pkg::*; (
   // ALLOCATOR
   xbar_allocator u_allocator (
     .clk            (core_clk),
-    .core_rst_n     (core_rst_n),
+    .sched_rst_n    (sched_rst_n),
+    .accept_rst_n   (accept_rst_n),
     .request        (request),
     .vc_live        (vc_live),
     .vc_dest        (vc_dest),
@@ -233,7 +418,7 @@ module xbar_core import xbar_pkg::*; (
   // CREDIT COUNTERS
   xbar_credit u_credit_north (
     .clk             (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (credit_north_rst_n),
     .credit_return   (credit_return[0 +: HALF_PORTS*NUM_CLASSES]),
     .cfg_credit_init (cfg_credit_init),
     .match_valid     (match_valid[0 +: HALF_PORTS]),
@@ -247,7 +432,7 @@ module xbar_core import xbar_pkg::*; (
 
   xbar_credit u_credit_south (
     .clk             (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (credit_south_rst_n),
     .credit_return   (credit_return[HALF_PORTS*NUM_CLASSES +: HALF_PORTS*NUM_CLASSES]),
     .cfg_credit_init (cfg_credit_init),
     .match_valid     (match_valid[HALF_PORTS +: HALF_PORTS]),
@@ -262,7 +447,7 @@ module xbar_core import xbar_pkg::*; (
   // FLIT CONTROL
   xbar_flit_ctrl u_flit_ctrl_north (
     .clk            (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (flit_ctrl_north_rst_n),
     .gnt_valid      (gnt_valid[0 +: HALF_PORTS]),
     .match_valid    (match_valid[0 +: HALF_PORTS]),
     .match_input    (match_input[0 +: HALF_PORTS*PORT_BITS]),
@@ -284,7 +469,7 @@ module xbar_core import xbar_pkg::*; (
 
   xbar_flit_ctrl u_flit_ctrl_south (
     .clk            (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (flit_ctrl_south_rst_n),
     .gnt_valid      (gnt_valid[HALF_PORTS +: HALF_PORTS]),
     .match_valid    (match_valid[HALF_PORTS +: HALF_PORTS]),
     .match_input    (match_input[HALF_PORTS*PORT_BITS +: HALF_PORTS*PORT_BITS]),

@@ -4,7 +4,7 @@ module xbar_req_bank import xbar_pkg::*; #(
   localparam int HALF_PORTS = NUM_PORTS / 2
 ) (
   input  logic                                        clk,
-  input  logic                                        core_rst_n,
+  input  logic [HALF_PORTS-1:0]                       core_rst_n,     // one per output
   input  logic [NUM_PORTS*NUM_VCS-1:0]                req_valid,
   input  logic [NUM_PORTS*NUM_VCS*PORT_BITS-1:0]      req_dest,
   input  logic [NUM_PORTS*NUM_VCS*CLASS_BITS-1:0]     req_class,
@@ -49,11 +49,13 @@ module xbar_req_bank import xbar_pkg::*; #(
   end
 
   // REQUEST REGISTERS
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      request <= '0;
-    end else begin
-      request <= request_next;
+  for (genvar out_port = 0; out_port < HALF_PORTS; out_port++) begin : g_output
+    always_ff @(posedge clk) begin
+      if (!core_rst_n[out_port]) begin
+        request[out_port*NUM_CLASSES*NUM_PORTS +: NUM_CLASSES*NUM_PORTS] <= '0;
+      end else begin
+        request[out_port*NUM_CLASSES*NUM_PORTS +: NUM_CLASSES*NUM_PORTS] <= request_next[out_port*NUM_CLASSES*NUM_PORTS +: NUM_CLASSES*NUM_PORTS];
+      end
     end
   end
 

@@ -14,7 +14,11 @@ package xbar_bench_pkg;
   localparam int  DRAIN_LIMIT        = 3000;
   localparam real PCLK_PERIOD        = 10.0;
   localparam real TEST_CLK_PERIOD    = 2.5;
-  localparam real PRESET_REACH_NS    = 4 * PCLK_PERIOD;
+  localparam int  RST_MIN_CYCLES     = 4;        // minimum lengths of rst_n (clk) and presetn (pclk)
+  localparam int  PRESET_MIN_CYCLES  = 4;
+  localparam int  OUT_FLIT_SETTLE    = 4;        // cycles after rst_n falls in which out_flit may still change
+  localparam int  CREDIT_INIT_ACK_EDGES = 4;     // pclk edges after the core leaves reset that bound the CREDIT_INIT window
+  localparam real PRESET_REACH_NS    = PRESET_MIN_CYCLES * PCLK_PERIOD;
   localparam real WATCHDOG_NS        = 400_000.0;
   localparam real NOT_YET            = 1.0e30;
 
@@ -402,23 +406,32 @@ package xbar_bench_pkg;
         bit duplicate;
         duplicate = 0;
         foreach (kept[j])
-          if (!duplicate && kept[j].same(candidates[k]))
+          if (!duplicate && kept[j].same(candidates[k])) begin
+            kept[j].read_seen |= candidates[k].read_seen;
             duplicate = 1;
+          end
         if (!duplicate)
           kept.push_back(candidates[k]);
       end
       candidates = kept;
     endfunction
 
-    // The core leaves reset one to three edges after rst_n rises; each count is a candidate
+    // Each reset latency that the specification allows is a candidate
     function void step_models();
       xbar_ref_model branched [$];
       foreach (candidates[k]) begin
         if (s_rst_n && candidates[k].core_rst && candidates[k].release_cycles == 0)
-          for (int latency = 1; latency <= 3; latency++) begin
+          for (int latency = 1; latency <= RESET_EXIT_EDGES; latency++) begin
             xbar_ref_model copy;
             copy = candidates[k].clone();
             copy.exit_latency = latency;
+            branched.push_back(copy);
+          end
+        else if (!s_rst_n && !candidates[k].core_rst && candidates[k].fall_cycles == 0)
+          for (int latency = 1; latency < RESET_ENTRY_EDGES; latency++) begin
+            xbar_ref_model copy;
+            copy = candidates[k].clone();
+            copy.entry_latency = latency;
             branched.push_back(copy);
           end
         else
@@ -448,18 +461,22 @@ package xbar_bench_pkg;
         xbar_ref_model model;
         int            o;
         model = candidates[k];
+        o     = read_reg.index;
         case (read_reg.kind)
           REG_STATUS:
-            read_values[int'(model.core_rst)] = 1;
+            model.read_seen[int'(model.reset_seen())] = 1;
           REG_CREDIT_COUNT:
-            read_values[model.count[read_reg.index / 4][read_reg.index % 4] & 127] = 1;
-          REG_SKID_STATUS: begin
-            o = read_reg.index;
-            read_values[model.skid_occupied(o) + 16 * model.waiting(o)] = 1;
-            read_values[model.skid_occupied(o) + 16 * model.uncredited_known(o)] = 1;
-          end
+            model.read_seen[model.count_read(o / 4, o % 4) & 127] = 1;
+          REG_SKID_STATUS:
+            if (model.reset_seen())
+              model.read_seen[0] = 1;
+            else begin
+              model.read_seen[model.skid_occupied(o) + 16 * model.waiting(o)] = 1;
+              model.read_seen[model.skid_occupied(o) + 16 * model.uncredited_known(o)] = 1;
+            end
           default: ;
         endcase
+        read_values |= model.read_seen;
       end
     endfunction
 
@@ -590,7 +607,7 @@ package xbar_bench_pkg;
         if (!s_out_valid[o]) begin
           check(c == 0, $sformatf("out_class of output %0d is %0d while out_valid is low", o, c));
           // commands already registered in the tiles may still load an output register as rst_n falls
-          if (hold_check && cyc > rst_fall_cycle + 3)
+          if (hold_check && cyc > rst_fall_cycle + OUT_FLIT_SETTLE)
             check(data === previous_out_flit[o], $sformatf("out_flit of output %0d changed while out_valid is low", o));
         end
         previous_out_flit[o] = data;
@@ -787,6 +804,8 @@ package xbar_bench_pkg;
       if (!write && clk_sampled(decoded.kind)) begin
         read_reg    = decoded;
         read_values = '0;
+        foreach (candidates[k])
+          candidates[k].read_seen = '0;
         read_t0     = time_now;
         read_open   = 1;
       end
@@ -824,11 +843,19 @@ package xbar_bench_pkg;
         check_read_value(xfer_addr, rdata);
     endfunction
 
+    // A read also drops the model states that never held its value
     function void check_read_value(logic [11:0] addr, logic [31:0] rdata);
-      if (!model_dead)
-        check(rdata[31:7] == 0 && read_values[rdata[6:0]] == 1,
-              $sformatf("APB read of 0x%03h: 0x%08h is no value that the core held during the read (%0d values seen)",
-                        addr, rdata, $countones(read_values)));
+      xbar_ref_model kept [$];
+      if (model_dead)
+        return;
+      check(rdata[31:7] == 0 && read_values[rdata[6:0]] == 1,
+            $sformatf("APB read of 0x%03h: 0x%08h is no value that the core held during the read (%0d values seen)",
+                      addr, rdata, $countones(read_values)));
+      foreach (candidates[k])
+        if (rdata[31:7] == 0 && candidates[k].read_seen[rdata[6:0]])
+          kept.push_back(candidates[k]);
+      if (kept.size() > 0)
+        candidates = kept;
     endfunction
 
     function void close_deferred_read();

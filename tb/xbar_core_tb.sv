@@ -7,7 +7,16 @@ module xbar_core_tb;
 
   import xbar_bench_pkg::*;
 
-  localparam real DRIVE_SKEW = 0.1;
+  localparam real DRIVE_SKEW  = 0.1;
+  localparam real PCLK_START  = 3.3;             // first rising edge of pclk
+
+  // CREDIT_INIT window sweep: the write opens at a fixed pclk edge, and rst_n
+  // rises from 16 clk cycles before it to past its acknowledge
+  localparam int WINDOW_WRITE_EDGE     = 3;
+  localparam int WINDOW_FIRST_LEAD     = 14;
+  localparam int WINDOW_SWEEP_STEP     = 3;
+  localparam int WINDOW_ROUNDS         = 21;
+  localparam int WINDOW_TRAFFIC_CYCLES = 80;
 
   // CLOCKS
   real  clk_period = 1.0;
@@ -22,7 +31,7 @@ module xbar_core_tb;
 
   // pclk and test_clk are offset so that no edge meets a clk edge
   initial begin
-    #3.3;
+    #(PCLK_START);
     forever begin
       pclk = ~pclk;
       #(PCLK_PERIOD / 2.0);
@@ -243,13 +252,13 @@ module xbar_core_tb;
     presetn     = 1'b0;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
-    repeat (4) @(posedge pclk);
+    repeat (PRESET_MIN_CYCLES) @(posedge pclk);
     #(DRIVE_SKEW);
     presetn = 1'b1;
   endtask
 
   task automatic power_on();
-    repeat (4) @(posedge pclk);
+    repeat (PRESET_MIN_CYCLES) @(posedge pclk);
     #(DRIVE_SKEW);
     presetn = 1'b1;
     wait_cycles(20);
@@ -267,6 +276,32 @@ module xbar_core_tb;
       apb_write(ADDR_CREDIT_INIT + 12'(4 * c), 32'(values[c]));
     bench.rst_n_next = 1;
     wait_cycles(4);
+  endtask
+
+  // An access of the given kind opens in the first pclk cycle after rst_n rises
+  task automatic access_after_release(input int kind);
+    logic [11:0] addr;
+    bit          write;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          done;
+    write = 0;
+    data  = 32'h0;
+    case (kind % 4)
+      0: addr = ADDR_CREDIT_COUNT + 12'(4 * bench.urand(OUTPUT_CLASSES));
+      1: addr = ADDR_STATUS;
+      2: begin
+        addr  = ADDR_WRR_WEIGHT + 12'(4 * bench.urand(NUM_PORTS));
+        write = 1;
+        data  = 32'(bench.urand(4096));
+      end
+      default: addr = ADDR_SKID_STATUS + 12'(4 * bench.urand(NUM_PORTS));
+    endcase
+    wait (rst_n === 1'b1);
+    @(posedge pclk);
+    apb_transfer(addr, write, data, rdata, slverr, done);
+    bench.check(done, $sformatf("APB access to 0x%03h in the first cycle after rst_n rose did not complete", addr));
   endtask
 
   task automatic drain();
@@ -318,8 +353,10 @@ module xbar_core_tb;
              bench.test_name, bench.delivered_all, bench.released_count, bench.candidate_max);
     if (bench.fail_count == 0)
       $display("BENCH PASS");
-    else
+    else begin
       $display("BENCH FAIL %0d errors, first at %s", bench.fail_count, bench.first_failure);
+      $fatal(1, "bench failed");
+    end
     $finish;
   endtask
 
@@ -692,9 +729,8 @@ module xbar_core_tb;
     for (int round = 0; round < 6; round++) begin
       bench.credits(64, 1024);
       wait_cycles(150 + bench.urand(250));
-      core_reset(16);
-      @(negedge clk);
-      apb_check(ADDR_CREDIT_COUNT + 12'(4 * bench.urand(OUTPUT_CLASSES)));
+      core_reset(RST_MIN_CYCLES);
+      access_after_release(round);
     end
 
     // STATUS.CORE_RESET reads 1 through a long reset
@@ -751,7 +787,7 @@ module xbar_core_tb;
     apb_transfer(ADDR_CREDIT_INIT + 12'(4 * 1), 0, 32'h0, rdata, slverr, done);
     bench.check(done && rdata == 32'd16, "CREDIT_INIT[1] not back at its reset value after presetn");
     wait_cycles(100);
-    core_reset(16);
+    core_reset(RST_MIN_CYCLES);
     wait_cycles(200);
 
     // the slave ignores a transfer while presetn is low
@@ -792,33 +828,46 @@ module xbar_core_tb;
       wait_cycles(100 + bench.urand(300));
 
       @(negedge clk);
-      bench.rst_n_next = 0;
-      presetn    = 1'b0;
+      presetn = 1'b0;
+      if (round % 3 != 0)
+        bench.rst_n_next = 0;
       case (round % 3)
         0: begin
-          // released together
-          repeat (4) @(posedge pclk);
-          #(DRIVE_SKEW);
-          presetn = 1'b1;
-          bench.rst_n_next = 1;
+          // both at their minimum lengths, released together
+          fork
+            begin
+              repeat (PRESET_MIN_CYCLES) @(posedge pclk);
+              #(DRIVE_SKEW);
+              presetn = 1'b1;
+            end
+            begin
+              int lead;
+              @(posedge pclk);
+              lead = int'((PRESET_MIN_CYCLES - 1) * PCLK_PERIOD / clk_period) - RST_MIN_CYCLES;
+              wait_cycles(lead > 0 ? lead : 0);
+              bench.rst_n_next = 0;
+              wait_cycles(RST_MIN_CYCLES);
+              bench.rst_n_next = 1;
+            end
+          join
         end
         1: begin
           // rst_n first, at its minimum length
           fork
             begin
-              repeat (4) @(posedge pclk);
+              repeat (PRESET_MIN_CYCLES) @(posedge pclk);
               #(DRIVE_SKEW);
               presetn = 1'b1;
             end
             begin
-              wait_cycles(16);
+              wait_cycles(RST_MIN_CYCLES);
               bench.rst_n_next = 1;
             end
           join
         end
         default: begin
           // presetn first
-          repeat (4) @(posedge pclk);
+          repeat (PRESET_MIN_CYCLES) @(posedge pclk);
           #(DRIVE_SKEW);
           presetn = 1'b1;
           apb_transfer(ADDR_CTRL, 0, 32'h0, rdata, slverr, done);
@@ -869,7 +918,7 @@ module xbar_core_tb;
           while (!bench.xfer_started)
             @(posedge clk);
           repeat (k) @(posedge clk);
-          core_reset(16);
+          core_reset(RST_MIN_CYCLES);
         end
       join
       wait_cycles(30);
@@ -911,7 +960,7 @@ module xbar_core_tb;
     int          values [NUM_CLASSES];
 
     // both resets low, presetn released, CREDIT_INIT written, rst_n released right after
-    repeat (4) @(posedge pclk);
+    repeat (PRESET_MIN_CYCLES) @(posedge pclk);
     #(DRIVE_SKEW);
     presetn = 1'b1;
     apb_check(ADDR_ID);
@@ -926,17 +975,24 @@ module xbar_core_tb;
     apb_write(ADDR_CREDIT_INIT, 32'd7);
     bench.rst_n_next = 1;
     values[0] = 7;
-    credit_round(values);
+    credit_round(values, 400, 1);
 
     // rst_n alone, new values written during it
     values = '{3, 4, 7, 2};
     reset_with_credit_init(values[0], values[1], values[2], values[3]);
-    credit_round(values);
+    credit_round(values, 400, 1);
 
     // a later rst_n starts from the same values
-    core_reset(16);
+    core_reset(RST_MIN_CYCLES);
     wait_cycles(4);
-    credit_round(values);
+    credit_round(values, 400, 1);
+
+    // one write for each release position, from well before the window to well after it
+    for (int round = 0; round < WINDOW_ROUNDS; round++)
+      credit_init_window(WINDOW_FIRST_LEAD + round * WINDOW_SWEEP_STEP, round % NUM_CLASSES);
+    $display("NOTE CREDIT_INIT window: %0d writes before it, %0d inside (%0d of them took the new value), %0d after it",
+             window_before, window_inside, window_inside_new, window_after);
+    bench.check(window_before > 0 && window_inside > 0 && window_after > 0, "the release sweep missed a part of the window");
 
     // writes and reads during a long core reset complete
     @(negedge clk);
@@ -950,8 +1006,99 @@ module xbar_core_tb;
     wait_cycles(100);
   endtask
 
+  // CREDIT_INIT NEAR THE RELEASE OF RST_N
+  // A write that completes before rst_n rises sets the counts. One whose
+  // apb_pready rises after the CREDIT_INIT_ACK_EDGES-th pclk edge that
+  // follows the core's leaving reset keeps the old value until the next
+  // reset. In between either value is allowed: the CREDIT_COUNT read after
+  // the release tells which one the core took, the model keeps only the
+  // states that agree with it, and the traffic that follows must spend
+  // exactly that many credits.
+  int window_before     = 0;
+  int window_inside     = 0;
+  int window_inside_new = 0;
+  int window_after      = 0;
+
+  function automatic real pclk_edge_after(real t, int n);
+    int k;
+    k = int'($floor((t - PCLK_START) / PCLK_PERIOD)) + n;
+    return PCLK_START + k * PCLK_PERIOD;
+  endfunction
+
+  task automatic credit_init_window(input int lead, input int c);
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          done;
+    int          values [NUM_CLASSES];
+    int          old_value;
+    int          new_value;
+    real         write_start;
+    real         release_time;
+    real         ready_edge;
+    real         exit_time;
+    int          o;
+
+    old_value = int'(bench.apb_shadow.credit_init[c]);
+    new_value = 2 + bench.urand(4);
+    if (new_value == old_value)
+      new_value++;
+
+    // rst_n at its minimum length, released lead cycles after a pclk edge
+    @(posedge pclk);
+    fork
+      begin
+        repeat (WINDOW_WRITE_EDGE) @(posedge pclk);
+        apb_transfer(ADDR_CREDIT_INIT + 12'(4 * c), 1, 32'(new_value), rdata, slverr, done);
+        bench.check(done, "CREDIT_INIT write near the release of rst_n did not complete");
+      end
+      begin
+        wait_cycles(lead - RST_MIN_CYCLES);
+        bench.rst_n_next = 0;
+        wait_cycles(RST_MIN_CYCLES);
+        bench.rst_n_next = 1;
+        @(posedge rst_n);
+        release_time = $realtime;
+      end
+    join
+    write_start = bench.xfer_t0;
+    ready_edge  = bench.xfer_t1 - PCLK_PERIOD / 2.0;
+    exit_time   = release_time - DRIVE_SKEW + RESET_EXIT_EDGES * clk_period;
+
+    // the count as the core left reset, with no traffic yet
+    wait_cycles(RESET_EXIT_EDGES + 4);
+    o = bench.urand(NUM_PORTS);
+    apb_read(ADDR_CREDIT_COUNT + 12'(4 * (NUM_CLASSES * o + c)), rdata);
+    if (ready_edge < release_time) begin
+      window_before++;
+      bench.check(rdata == 32'(new_value), $sformatf("CREDIT_COUNT[%0d][%0d] reads %0d after a CREDIT_INIT write of %0d that completed %0.1f ns before rst_n rose",
+                                                    o, c, rdata, new_value, release_time - ready_edge));
+    end
+    else if (ready_edge > pclk_edge_after(exit_time, CREDIT_INIT_ACK_EDGES)) begin
+      window_after++;
+      bench.check(rdata == 32'(old_value), $sformatf("CREDIT_COUNT[%0d][%0d] reads %0d, the count left reset before a CREDIT_INIT write of %0d whose pready came %0.1f ns after rst_n rose (old value %0d)",
+                                                    o, c, rdata, new_value, ready_edge - release_time, old_value));
+    end
+    else begin
+      window_inside++;
+      if (rdata == 32'(new_value))
+        window_inside_new++;
+      bench.check(rdata == 32'(new_value) || rdata == 32'(old_value),
+                  $sformatf("CREDIT_COUNT[%0d][%0d] reads %0d inside the window, neither the old value %0d nor the new %0d",
+                            o, c, rdata, old_value, new_value));
+    end
+    if (bench.trace)
+      $display("TRACE CREDIT_INIT[%0d] %0d -> %0d, write from %0.1f ns to pready %0.1f, rst_n rose at %0.1f: count %0d",
+               c, old_value, new_value, write_start, ready_edge, release_time, rdata);
+
+    // the port side takes the count that the core read back
+    bench.capacity[c] = int'(rdata[6:0]);
+    for (int k = 0; k < NUM_CLASSES; k++)
+      values[k] = bench.capacity[k];
+    credit_round(values, WINDOW_TRAFFIC_CYCLES, 0);
+  endtask
+
   // With every credit withheld each output and class delivers exactly its CREDIT_INIT
-  task automatic credit_round(input int values [NUM_CLASSES]);
+  task automatic credit_round(input int values [NUM_CLASSES], input int cycles, input bit reads);
     int shift;
     shift = bench.urand(NUM_PORTS);
     bench.credits(0, 0);
@@ -962,7 +1109,7 @@ module xbar_core_tb;
         bench.vc_class[NUM_VCS * i + v] = v;
       end
     bench.clear_statistics();
-    wait_cycles(400);
+    wait_cycles(cycles);
     bench.traffic_off();
     wait_cycles(20);
     for (int o = 0; o < NUM_PORTS; o++)
@@ -970,8 +1117,10 @@ module xbar_core_tb;
         bench.check(bench.delivered_class[NUM_CLASSES * o + c] == values[c],
               $sformatf("output %0d class %0d delivered %0d flits with no credit returned, CREDIT_INIT %0d",
                         o, c, bench.delivered_class[NUM_CLASSES * o + c], values[c]));
-    apb_check(ADDR_CREDIT_COUNT + 12'(4 * bench.urand(OUTPUT_CLASSES)));
-    apb_check(ADDR_SKID_STATUS + 12'(4 * bench.urand(NUM_PORTS)));
+    if (reads) begin
+      apb_check(ADDR_CREDIT_COUNT + 12'(4 * bench.urand(OUTPUT_CLASSES)));
+      apb_check(ADDR_SKID_STATUS + 12'(4 * bench.urand(NUM_PORTS)));
+    end
     drain();
   endtask
 
@@ -981,7 +1130,7 @@ module xbar_core_tb;
     bit          slverr;
     bit          done;
     logic [11:0] unmapped [$];
-    repeat (4) @(posedge pclk);
+    repeat (PRESET_MIN_CYCLES) @(posedge pclk);
     #(DRIVE_SKEW);
     presetn = 1'b1;
 
@@ -1079,6 +1228,9 @@ module xbar_core_tb;
       int mode;
       int dest_mask;
       drain();
+
+      // scan_en has no effect without test_mode, so every other phase runs with it high
+      scan_en = 1'(phase % 2);
       for (int n = 0; n < 3; n++)
         apb_write(ADDR_WRR_WEIGHT + 12'(4 * bench.urand(NUM_PORTS)), 32'(bench.urand(4096)));
       wait_settled(100);
@@ -1089,7 +1241,7 @@ module xbar_core_tb;
       bench.credits(bench.urand(512), 1024);
       wait_cycles(bench.urand(200));
       case (bench.urand(4))
-        0: core_reset(16 + bench.urand(8));
+        0: core_reset(RST_MIN_CYCLES + bench.urand(8));
         1: apb_reset(real'(bench.urand(200)) / 10.0);
         default: ;
       endcase

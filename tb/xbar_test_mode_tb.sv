@@ -11,6 +11,9 @@ module xbar_core_tb_test;
   localparam real PCLK_PERIOD    = 10.0;
   localparam real WATCHDOG_NS    = 20_000.0;
   localparam int  TRANSFER_LIMIT = 40;               // core cycles for one flit on every port
+  localparam int  CAPTURE_EDGES  = 4;                // edges of every phase after the release that capture
+  localparam int  RST_MIN_CYCLES = 4;                // minimum length of rst_n, in clk and in test_clk cycles
+  localparam int  APB_TIMEOUT    = 64;
 
   // CLOCKS
   // clk and pclk keep running in test mode, where the shift phases must replace them.
@@ -60,6 +63,11 @@ module xbar_core_tb_test;
   logic [HEADS*PORT_BITS-1:0]        req_dest      = '0;
   logic [HEADS*CLASS_BITS-1:0]       req_class     = '0;
   logic [NUM_PORTS*NUM_CLASSES-1:0]  credit_return = '0;
+  logic                              apb_psel      = 1'b0;
+  logic                              apb_penable   = 1'b0;
+  logic                              apb_pwrite    = 1'b0;
+  logic [11:0]                       apb_paddr     = '0;
+  logic [31:0]                       apb_pwdata    = '0;
   wire  [31:0]                       apb_prdata;
   wire                               apb_pready;
   wire                               apb_pslverr;
@@ -87,11 +95,11 @@ module xbar_core_tb_test;
     .gnt_valid     (gnt_valid),
     .gnt_vc        (gnt_vc),
     .credit_return (credit_return),
-    .apb_psel      (1'b0),
-    .apb_penable   (1'b0),
-    .apb_pwrite    (1'b0),
-    .apb_paddr     (12'h0),
-    .apb_pwdata    (32'h0),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
@@ -260,6 +268,102 @@ module xbar_core_tb_test;
     end
   endfunction
 
+  // APB WRITE
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    int waited;
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = addr;
+    apb_pwdata  = data;
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    apb_penable = 1'b1;
+    waited      = 0;
+    do begin
+      @(negedge pclk);
+      waited++;
+    end while (!apb_pready && waited < APB_TIMEOUT);
+    check(apb_pready && !apb_pslverr, $sformatf("APB write of 0x%03h did not complete", addr));
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // SKID ENTRIES THROUGH A SHIFT
+  // With one credit of classes 1 and 2, two heads of a class for one output
+  // are matched in consecutive cycles, and the second waits in the skid
+  // without credit. Inputs 2k and 2k+1 feed output first_output+k on the VC
+  // of the class, so no two outputs compete for an input.
+  task automatic park_pair(input int first_output, input int cls);
+    int delivered [NUM_PORTS];
+    int granted [NUM_PORTS];
+    bit dropped [NUM_PORTS];
+    for (int o = 0; o < NUM_PORTS; o++)
+      delivered[o] = 0;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      granted[i] = 0;
+      dropped[i] = 0;
+      req_dest[PORT_BITS*(NUM_VCS*i + cls) +: PORT_BITS]    = PORT_BITS'(first_output + i / 2);
+      req_class[CLASS_BITS*(NUM_VCS*i + cls) +: CLASS_BITS] = CLASS_BITS'(cls);
+      req_valid[NUM_VCS*i + cls] = 1'b1;
+    end
+    for (int cycle = 0; cycle < TRANSFER_LIMIT; cycle++) begin
+      core_edge();
+      for (int i = 0; i < NUM_PORTS; i++)
+        if (granted[i] > 0 && !dropped[i]) begin
+          req_valid[NUM_VCS*i + cls] = 1'b0;
+          dropped[i] = 1;
+        end
+      for (int i = 0; i < NUM_PORTS; i++)
+        if (gnt_valid[i]) begin
+          check(gnt_vc[VC_BITS*i +: VC_BITS] == VC_BITS'(cls), $sformatf("input %0d granted on VC %0d, head on VC %0d",
+                                                                       i, gnt_vc[VC_BITS*i +: VC_BITS], cls));
+          granted[i]++;
+        end
+      for (int o = 0; o < NUM_PORTS; o++)
+        if (out_valid[o])
+          delivered[o]++;
+    end
+    for (int i = 0; i < NUM_PORTS; i++)
+      check(granted[i] == 1, $sformatf("input %0d granted %0d times for one class-%0d head", i, granted[i], cls));
+    for (int o = 0; o < NUM_PORTS; o++)
+      check(delivered[o] == ((o >= first_output && o < first_output + NUM_PORTS / 2) ? 1 : 0),
+            $sformatf("output %0d delivered %0d flits with one class-%0d credit, the second must wait in the skid",
+                      o, delivered[o], cls));
+  endtask
+
+  // Each parked flit leaves from the skid entry that it filled; after a
+  // shift the entry holds what it loaded on its phase edges, which is zero
+  // from an idle crossbar. An entry whose clock gate ignored scan_en still
+  // holds the flit.
+  task automatic release_parked(input int expected);
+    int delivered [NUM_PORTS];
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      delivered[o] = 0;
+      credit_return[NUM_CLASSES*o + 1] = 1'b1;
+      credit_return[NUM_CLASSES*o + 2] = 1'b1;
+    end
+    core_edge();
+    credit_return = '0;
+    for (int cycle = 0; cycle < TRANSFER_LIMIT / 2; cycle++) begin
+      for (int o = 0; o < NUM_PORTS; o++)
+        if (out_valid[o]) begin
+          delivered[o]++;
+          for (int k = 0; k < NUM_TILES; k++)
+            check(out_flit[FLIT_BITS*o + SLICE_BITS*k +: SLICE_BITS] == '0,
+                  $sformatf("output %0d released a parked class-%0d flit whose tile %0d slice is 0x%016h after the shift, not the zero that its skid entry loaded",
+                            o, out_class[CLASS_BITS*o +: CLASS_BITS], k, out_flit[FLIT_BITS*o + SLICE_BITS*k +: SLICE_BITS]));
+        end
+      core_edge();
+    end
+    for (int o = 0; o < NUM_PORTS; o++)
+      check(delivered[o] == expected, $sformatf("output %0d released %0d parked flits, expected %0d", o, delivered[o], expected));
+  endtask
+
   logic [NUM_PORTS*FLIT_BITS-1:0] expected_flits;
 
   // SEQUENCE
@@ -280,14 +384,19 @@ module xbar_core_tb_test;
     transfer_all();
     check_slices(expected_flits, "after the functional transfer");
 
-    // test mode entered in reset, scan_en high before the release
+    // one credit of classes 1 and 2 from the next release on
+    apb_write(12'h014, 32'd1);
+    apb_write(12'h018, 32'd1);
+
+    // test mode entered after rst_n has been low for its minimum length, scan_en high before the release
     @(posedge clk);
     #(DRIVE_SKEW);
     rst_n = 1'b0;
-    repeat (20) @(posedge clk);
+    repeat (RST_MIN_CYCLES) @(posedge clk);
+    #(DRIVE_SKEW);
     test_mode = 1'b1;
     scan_en   = 1'b1;
-    repeat (8) @(posedge test_clk);
+    repeat (RST_MIN_CYCLES - 1) @(posedge test_clk);
     #(DRIVE_SKEW);
     check_slices(expected_flits, "in reset in test mode");
     @(posedge test_clk);
@@ -296,11 +405,11 @@ module xbar_core_tb_test;
     release_edge = edge_at($realtime) + 1;
     watch_slices = 1;
 
-    // Phase 0 samples scan_en at its first edge (n+2), every gate is open from the next edge of its own phase on,
-    // and the idle crossbar loads zero: tile k must clear at edge n+6+k/2.
-    repeat (16) @(posedge test_clk);
+    // Phase 0 first rises at edge n+2. The first CAPTURE_EDGES edges of every phase capture, the next one shifts,
+    // and the idle crossbar loads zero: tile k must clear at edge n+2+4*CAPTURE_EDGES+k/2 and not before.
+    repeat (12 + 4 * CAPTURE_EDGES) @(posedge test_clk);
     #(DRIVE_SKEW);
-    check_first_changes(release_edge + 6, "after rst_n rose with scan_en high");
+    check_first_changes(release_edge + 2 + 4 * CAPTURE_EDGES, "after rst_n rose with scan_en high");
     check_slices('0, "with scan_en high and an idle crossbar");
 
     // capture: scan_en low, a flit through every port on the shift phases
@@ -328,10 +437,25 @@ module xbar_core_tb_test;
     check_first_changes(sample_edge + 4, "after scan_en rose");
     check_slices('0, "with scan_en high and an idle crossbar");
 
+    // both skid entries of every output filled in capture, shifted, then released
+    core_edge();
+    scan_en = 1'b0;
+    repeat (4) core_edge();
+    for (int first_output = 0; first_output < NUM_PORTS; first_output += NUM_PORTS / 2)
+      for (int cls = 1; cls <= SKID_DEPTH; cls++)
+        park_pair(first_output, cls);
+    scan_en = 1'b1;
+    repeat (2) core_edge();
+    scan_en = 1'b0;
+    repeat (4) core_edge();
+    release_parked(SKID_DEPTH);
+
     if (fail_count == 0)
       $display("BENCH PASS");
-    else
+    else begin
       $display("BENCH FAIL %0d errors, first at %s", fail_count, first_failure);
+      $fatal(1, "bench failed");
+    end
     $finish;
   end
 

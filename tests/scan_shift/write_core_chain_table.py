@@ -24,11 +24,12 @@ REGISTER_NAME = re.compile(r"(.+)\$_[A-Z0-9]+_[A-Z0-9]*_?")
 
 # NETLIST FLOPS
 # Flops and latches by cell name, scan flops first. The top's non-scan flops
-# are the reset synchronisers, the Johnson counter and the scan_en retiming.
+# are the reset synchronisers and their copies, the Johnson counter and the
+# scan_en retiming.
 SEQUENTIAL_CELL = re.compile(r"^\s*((?:SDF|DFF|DHL|DLL)\w*)\s+\\?(\S+)\s*\(", re.MULTILINE)
 TOP_NON_SCAN = re.compile(r"(u_rst_sync|u_apb_regs\.u_preset_sync_p?clk|u_shift_clk_gen\.u_test_rst_sync)"
                           r"\.(first_stage|rst_n_sync)\$.*"
-                          r"|u_shift_clk_gen\.count\[[01]\]\$.*|u_shift_clk_gen\.g_retime\[[0-3]\]\.retimed\$.*")
+                          r"|u_shift_clk_gen\.count\[[01]\]\$.*|u_rst_copy_\w+\.\w+\$.*|u_scan_en_retime[0-3]\.\w+\$.*")
 
 
 def register_of(name):
