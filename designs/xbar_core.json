@@ -75,7 +75,8 @@
       "+test=reset_xfer +seed=1",
       "+test=credit_init +seed=1",
       "+test=apb +seed=1",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=test_mode +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,8 +7,9 @@ module xbar_core_tb;
 
   import xbar_bench_pkg::*;
 
-  localparam real DRIVE_SKEW  = 0.1;
-  localparam real PCLK_START  = 3.3;             // first rising edge of pclk
+  localparam real DRIVE_SKEW     = 0.1;
+  localparam real PCLK_START     = 3.3;          // first rising edge of pclk
+  localparam real TEST_CLK_FIRST = 0.7;          // first rising edge of test_clk
 
   // CREDIT_INIT window sweep: the write opens at a fixed pclk edge, and rst_n
   // rises from 16 clk cycles before it to past its acknowledge
@@ -39,7 +40,7 @@ module xbar_core_tb;
   end
 
   initial begin
-    #0.7;
+    #(TEST_CLK_FIRST);
     forever begin
       test_clk = ~test_clk;
       #(TEST_CLK_PERIOD / 2.0);
@@ -115,21 +116,33 @@ module xbar_core_tb;
   // BENCH
   xbar_bench bench = new();
 
+  // The test-mode run drives the ports itself, because the core then runs on
+  // the shift phases and the model, which steps on clk, cannot follow it.
+  bit port_model_on = 1'b1;
+
   // Inputs change DRIVE_SKEW after the edge and outputs are sampled mid-cycle, so nothing races an edge
   always @(negedge clk)
     bench.sample_outputs(gnt_valid, gnt_vc, out_valid, out_class, out_flit);
 
-  always @(posedge clk)
-    bench.clock_edge($realtime, rst_n, req_valid, req_dest, req_class, in_flit, credit_return);
+  always @(posedge clk) begin
+    if (port_model_on)
+      bench.clock_edge($realtime, rst_n, req_valid, req_dest, req_class, in_flit, credit_return);
+    else begin
+      bench.cyc++;
+      bench.now = $realtime;
+    end
+  end
 
   always @(posedge clk) begin
-    #(DRIVE_SKEW);
-    rst_n         = bench.rst_n_drive;
-    req_valid     = bench.next_req_valid;
-    req_dest      = bench.next_req_dest;
-    req_class     = bench.next_req_class;
-    in_flit       = bench.next_in_flit;
-    credit_return = bench.next_credit_return;
+    if (port_model_on) begin
+      #(DRIVE_SKEW);
+      rst_n         = bench.rst_n_drive;
+      req_valid     = bench.next_req_valid;
+      req_dest      = bench.next_req_dest;
+      req_class     = bench.next_req_class;
+      in_flit       = bench.next_in_flit;
+      credit_return = bench.next_credit_return;
+    end
   end
 
   initial begin
@@ -344,13 +357,16 @@ module xbar_core_tb;
   endtask
 
   task automatic finish_run();
-    drain();
-    check_counts_restored(2);
-    if (!bench.model_dead)
-      bench.check(bench.candidates.size() >= 1, "no reference model state left");
+    if (port_model_on) begin
+      drain();
+      check_counts_restored(2);
+      if (!bench.model_dead)
+        bench.check(bench.candidates.size() >= 1, "no reference model state left");
+    end
     $display("FIGURE cycles %0d", bench.cyc);
-    $display("NOTE test %s: %0d flits delivered, %0d of them released from the skid after a late credit, %0d model states at most",
-             bench.test_name, bench.delivered_all, bench.released_count, bench.candidate_max);
+    if (port_model_on)
+      $display("NOTE test %s: %0d flits delivered, %0d of them released from the skid after a late credit, %0d model states at most",
+               bench.test_name, bench.delivered_all, bench.released_count, bench.candidate_max);
     if (bench.fail_count == 0)
       $display("BENCH PASS");
     else begin
@@ -1251,6 +1267,18 @@ module xbar_core_tb;
     end
   endtask
 
+  // TEST MODE
+  // The steps are shared with the separate test-mode bench and report through these two.
+  function automatic void check(bit condition, string message);
+    bench.check(condition, message);
+  endfunction
+
+  function automatic void fail(string message);
+    bench.fail(message);
+  endfunction
+
+  `include "xbar_test_mode_steps.svh"
+
   // RUN SELECTION
   initial begin
     int    seed;
@@ -1261,6 +1289,7 @@ module xbar_core_tb;
     void'($value$plusargs("seed=%d", seed));
     bench.trace = $test$plusargs("trace");
     bench.rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    port_model_on = bench.test_name != "test_mode";
     $display("NOTE test %s seed %0d clk %0.3f ns, SKID_DEPTH %0d", bench.test_name, seed, clk_period, SKID_DEPTH);
     #1;
     case (bench.test_name)
@@ -1275,6 +1304,7 @@ module xbar_core_tb;
       "credit_init": test_credit_init();
       "apb":         test_apb();
       "random":      test_random();
+      "test_mode":   test_mode_sequence();
       default:       bench.fail($sformatf("unknown test %s", bench.test_name));
     endcase
     finish_run();
