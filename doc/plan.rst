@@ -132,14 +132,18 @@ APB registers (``xbar_apb_regs``)
   into ``clk``.
 
 Shift-clock generator (``xbar_shift_clk_gen``)
-  A two-bit Johnson counter on ``test_clk`` gives the four phases. It also
-  retimes ``scan_en`` to each phase.
+  A two-bit Johnson counter on ``test_clk`` gives the four phases.
+
+``scan_en`` retiming (``xbar_scan_en_retime``)
+  One flop per phase group at the top level (``u_scan_en_retime0`` to
+  ``u_scan_en_retime3``), clocked by the group's clock mux.
 
 Wrappers
   ``xbar_clock_gate`` (ICG with test enable), ``xbar_clock_mux``,
   ``xbar_clock_buf`` (the point at which a phase clock is defined),
-  ``xbar_sync`` (two flops) and ``xbar_reset_sync`` (asynchronous assertion,
-  synchronous release). No other module instantiates a kit cell.
+  ``xbar_sync`` (two flops), ``xbar_reset_sync`` (asynchronous assertion,
+  synchronous release) and ``xbar_reset_copy`` (one flop without reset). No
+  other module instantiates a kit cell.
 
 Where the plan was changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,8 +187,8 @@ asynchronous to one another.
      - Scheme
      - Where
    * - ``rst_n`` into ``clk``
-     - reset synchroniser
-     - ``u_rst_sync``
+     - reset synchroniser, then one registered copy per group
+     - ``u_rst_sync``, ``u_rst_copy*``
    * - ``rst_n`` into ``test_clk``
      - reset synchroniser
      - ``u_shift_clk_gen``
@@ -200,9 +204,46 @@ asynchronous to one another.
 
 Every crossing is bounded in the constraints by ``set_max_delay
 -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``.
-There are no clock groups. Only the reset synchronisers have an asynchronous
+The sign-off constraints have no clock groups. Only the reset synchronisers have an asynchronous
 clear. All other control flops reset synchronously, because the kit's scan
 flops have no reset pin.
+
+The core reset reaches its flops through a pipeline of one stage. The
+synchroniser ``u_rst_sync`` drives only the copies, each a plain flop
+without reset (``xbar_reset_copy``) that serves one group and is placed
+with it, so no reset net spans the strip. Every flop of the core domain is
+exactly one copy away from the synchroniser and leaves reset on the same
+edge, one edge later than with the synchroniser alone. The copies run on
+``clk`` (phase 0 in test mode) and sample the synchroniser on every edge, so
+they hold no state of their own and stay out of the scan chains. The groups
+follow the units and, in the allocation loop, groups of four outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50
+
+   * - Copy
+     - Group
+   * - ``u_rst_copy_apb``
+     - the APB registers' ``clk`` side (``STATUS.CORE_RESET`` and the reads
+       that depend on the core reset)
+   * - ``u_rst_copy_tracker_north``, ``_south``
+     - one request tracker each
+   * - ``u_rst_copy_requests_north0`` to ``_south1``
+     - the request bits of outputs 0-3, 4-7, 8-11 and 12-15
+   * - ``u_rst_copy_sched0`` to ``u_rst_copy_sched3``
+     - the schedulers of outputs 0-3, 4-7, 8-11 and 12-15
+   * - ``u_rst_copy_accept``
+     - the sixteen acceptors
+   * - ``u_rst_copy_credit_north``, ``_south``
+     - one half of the credit counters each
+   * - ``u_rst_copy_flit_ctrl_north``, ``_south``
+     - one half of the flit control each
+   * - ``u_rst_copy_scan_en0`` to ``u_rst_copy_scan_en3``
+     - the ``scan_en`` retiming flop of each phase group
+
+``presetn`` keeps its own synchroniser into ``clk`` without copies. It clears
+only the configuration copy and the crossing's ``clk`` half.
 
 Test mode and scan
 ------------------
@@ -216,7 +257,13 @@ the package sees a quarter of the shift current at each edge.
 ``scan_en`` is sampled on phase 0 by a non-scan flop and retimed once on each
 later phase, so each group has a full shift period to distribute it, and a
 change takes effect in the order of the phases. Each output is forced low
-unless ``test_mode`` is set.
+unless ``test_mode`` is set. The retiming flop of group k
+(``u_scan_en_retime<k>``) sits at the top level and is clocked by the output
+of ``u_clk_mux<k>``, so in function mode it is a ``clk`` flop and in test
+mode it runs on its phase. The layout can then place it at its tiles' clock
+tap. It clears synchronously with the core reset through its own copy, so
+it leaves reset with the rest of the core and the first four edges of every
+phase after the release of ``rst_n`` are capture edges.
 
 Flops are swapped to the kit's scan flops after the floorplan and stitched
 by location after the first global placement. Chains stay inside their
@@ -239,10 +286,9 @@ partition:
      - 3,600
      - 360
 
-The non-scan flops are the two-flop reset synchronisers, the Johnson counter
-and the four ``scan_en`` retiming flops. They hold no state that a test needs
-to load. The retiming flops clear with the test-clock reset, so every phase
-sees ``scan_en`` low until it first samples it. All 106 chains shift together
+The non-scan flops are the two-flop reset synchronisers, the core reset's
+copies, the Johnson counter and the four ``scan_en`` retiming flops. They hold
+no state that a test needs to load. All 106 chains shift together
 and the longest sets the load time, so the top's chains are kept within 10%
 of the tile's.
 
@@ -357,16 +403,98 @@ wires saw the loop met and built it for area.
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-The four clock muxes are fixed in the south channel where their clocks are
-used: ``u_clk_mux0``, which feeds the top's flops and ``u_tile0`` and
-``u_tile1``, at the middle of the strip below the centre channel, and each
-other mux midway between the clock pins of its two tiles, with its shift
-phase buffer beside it. The tree builder leaves nets of a few sinks without
-a tree, so a mux far from its two tiles skewed them by 126 ps. The trees
-use LVT buffers, spend no skew on purpose and balance the tiles' clock pins
-against the insertion delays in their timing views, so that the flops in
-the tiles and the top's flops see the clock together
-(``runs/core-cts-1.rst``).
+The clock structure is designed and placed by script
+(``flow/core/clock_structure.tcl``) before global placement, so the placer
+leaves its sites free. Its parts are:
+
+* Trunks. ``clk``, ``pclk`` and ``test_clk`` each run from their pin on the
+  west edge down the west channel and along the south channel to the root
+  at the middle of the strip, through fixed buffers (``BUFx16f``) every
+  60 um or less. A trunk is common to all sinks of its clock, so it adds
+  latency but no skew.
+* Root. The four clock muxes, ``u_pclk_mux``, the phase buffers and the
+  shift-clock generator's counter sit together in the south channel below
+  the centre channel (``flow/core/clock_cells.tcl``).
+* Branches. Each of ``u_clk_mux0`` to ``u_clk_mux3`` drives a branch of five
+  ``BUFx12f`` stages over the same length (243 um) to a split point midway
+  between its two tiles' clock pins, and from there a tap at each pin. The
+  inner pairs lie 83 and 89 um from the root, so their branch first runs
+  away from its tiles and turns back at a buffer. In function mode every
+  tile pin sees the same stages and wire; in shift and capture each branch
+  carries its phase.
+* Register taps. The branch of ``u_clk_mux0`` also feeds one tap in the
+  centre channel for every ``clk`` register of the top, and ``u_pclk_mux``
+  one tap in the APB region for the APB registers. The tree builder makes
+  only the leaf trees below these two taps (``-clk_nets``). With one tap the
+  allocation loop's registers share their leaf tree as far as its fanout
+  allows, which keeps the unshared part of the clock paths, where OCV is
+  charged, short.
+* Tap delays. The tiles' flops clock at their pin's arrival plus the
+  insertion delay of their own tree (about 230 ps at SS and 120 ps at FF,
+  from the tile's timing views). Once the leaf trees stand,
+  ``flow/core/clock_tune.tcl`` puts buffers in front of the core tap until
+  the top's registers clock with the mean of the tiles' flops at SS, and in
+  front of the APB tap until the APB registers reach the same latency on
+  ``pclk``. The same is reported at FF.
+* Scan enable retiming. The retiming flop of each phase (``u_scan_en_retime<k>``)
+  sits at the tap of the first of its two tiles and clocks from there
+  through a chain of buffers that the same script lengthens to its tiles'
+  insertion delay, so that it clocks with its tiles' flops at SS and FF.
+
+A miss in latency or spread is mended in this structure, not by hold
+buffers. ``flow/core/clock_report.tcl`` reports each tap's latency, the
+port-register spread (50 ps of the mean on ``clk``, 125 ps on ``test_clk``),
+each phase's flat spread (100 ps) and the clock pin slew at TT (60 ps), at
+SS and FF in every mode (``make core-clock-report``).
+
+Implementation constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times each mode from its own constraints. The flow repairs hold
+once, after the trees, in one session with the SS and FF libraries, so it
+reads one set that holds every mode at once
+(``constraints/xbar_core_impl.sdc``). The set reads the capture
+constraints, takes their case analysis off ``test_mode`` and ``scan_en``,
+and adds the functional port budgets to the same ports with
+``-add_delay``. Both modes' clocks then pass the clock muxes, and each port
+keeps every mode's delay on that mode's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Added for the merged set
+     - Reason
+   * - ``clk`` and ``pclk`` physically exclusive with ``test_clk`` and the
+       four phases, set on the masters
+     - No path is timed from one mode's clocks to the other's.
+   * - False paths from ``clk`` and ``pclk`` to the SI pins
+     - ``scan_en`` is low in function mode.
+   * - False paths from ``clk`` to ``u_tile*/scan_en`` and the SE pins of
+       the top's scan flops
+     - The retimed enables stay low in function mode.
+   * - The functional bound on ``rst_n`` launched from a clock of its own
+       (``rst_n_release``), in neither group
+     - The bound covers the test clock's synchroniser as in function mode,
+       while ``rst_n`` keeps its test-mode delay on ``test_clk``.
+   * - Arcs from the ``test_mode`` net into the clock muxes and the enable
+       gates cut
+     - ``test_mode`` is never timed, but its transitions would set the slew
+       at the mux outputs.
+
+The port budgets pick their reference register when the constraints are
+read, so the session estimates the wires first. Before the repair,
+``flow/core/check_merged.tcl`` times the layout with each mode's
+constraints and with the merged set, each in a session of its own as
+sign-off does, and compares worst setup and hold at SS and FF for eleven
+endpoint groups and about 200 sampled endpoints. The merged figure must
+equal the worse of the modes' within 1 ps, or be at most 2 ps worse: a mux
+output carries the worse slew of its two clocks, which on the tree stage of
+the fifth placement made the merged hold of one allocation register 1.02 ps
+worse than the worst mode's. Functional figures at SI are not compared,
+because the router times SI whatever the level of ``scan_en``. The repair
+adds no hold buffer that would break setup, so test-mode hold is never
+bought with functional setup.
 
 Power
 -----

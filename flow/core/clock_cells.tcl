@@ -1,10 +1,9 @@
-# CLOCK MUXES
-# Each clock mux sits in the south channel where its clock is used: the
-# first, which feeds the top's flops and u_tile0/u_tile1, at the middle of
-# the strip below the centre channel, and each other one midway between
-# the clock pins of its two tiles, so that the tree builder, which leaves a
-# net of a few sinks without a tree, sees two short stubs. Each phase buffer
-# sits beside its mux. The cells are fixed before global placement.
+# CLOCK ROOT
+# The clock muxes, u_pclk_mux and the shift-clock generator sit together in
+# the south channel at the middle of the strip, the root of the clock
+# structure (flow/core/clock_structure.tcl). Every branch then starts from
+# the same point, and the clk, pclk and test_clk trunks end there. The cells
+# are fixed before global placement.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rows [$block getRows]
@@ -17,13 +16,32 @@ set centre_x [expr { ([$tile3 xMax] + [$tile4 xMin]) / 2 }]
 set core [$block getCoreArea]
 set clock_row_y [expr { [$core yMin] + ($::env(PORT_BUFFER_ROWS) + 2) * $row_height }]
 
-proc clock_pin_x { block tile } {
-  set iterm [[$block findInst $tile] findITerm clk]
-  if { $iterm == "NULL" } {
-    utl::error FLW 961 "No clock pin on $tile."
+# Root cells, west to east: each phase buffer beside its mux, then the pclk
+# mux, then the generator's counter and reset synchroniser.
+set names {}
+for { set group 0 } { $group < 4 } { incr group } {
+  lappend names "u_shift_clk_gen.g_phase\\\[$group\\\].u_phase_buf.u_buf" \
+    u_clk_mux$group.u_select_inv u_clk_mux$group.u_select_ao
+}
+lappend names u_pclk_mux.u_select_inv u_pclk_mux.u_select_ao
+set cells {}
+foreach name $names {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 960 "No clock cell $name."
   }
-  set box [$iterm getBBox]
-  return [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  lappend cells $inst
+}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if { [string match u_shift_clk_gen.count* $name] || [string match u_shift_clk_gen.u_test_rst_sync.* $name] } {
+    if { [string match *DFF* [[$inst getMaster] getName]] } {
+      lappend cells $inst
+    }
+  }
+}
+if { [llength $cells] < [llength $names] + 4 } {
+  utl::error FLW 962 "The shift-clock generator's counter and reset synchroniser were not found."
 }
 
 # Spans already taken in the row, such as taps
@@ -38,39 +56,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-for { set group 0 } { $group < 4 } { incr group } {
-  if { $group == 0 } {
-    set anchor $centre_x
-  } else {
-    set anchor [expr { ([clock_pin_x $block u_tile[expr { 2 * $group }]] + [clock_pin_x $block u_tile[expr { 2 * $group + 1 }]]) / 2 }]
-  }
-  set cells [list "u_shift_clk_gen.g_phase\\\[$group\\\].u_phase_buf.u_buf" \
-    u_clk_mux$group.u_select_inv u_clk_mux$group.u_select_ao]
-  set width 0
-  foreach name $cells {
-    set inst [$block findInst $name]
-    if { $inst == "NULL" } {
-      utl::error FLW 960 "No clock cell $name."
-    }
-    incr width [[$inst getMaster] getWidth]
-  }
-  set cursor [expr { ($anchor - $width / 2) / $site_width * $site_width }]
-  set first $cursor
-  foreach name $cells {
-    set inst [$block findInst $name]
-    set cell_width [[$inst getMaster] getWidth]
-    foreach span [lsort -integer -index 0 $blocked] {
-      lassign $span low high
-      if { $cursor < $high && $cursor + $cell_width > $low } {
-        set cursor [expr { ($high + $site_width - 1) / $site_width * $site_width }]
-      }
-    }
-    $inst setOrient R0
-    $inst setLocation $cursor $clock_row_y
-    $inst setPlacementStatus FIRM
-    lappend blocked [list $cursor [expr { $cursor + $cell_width }]]
-    set cursor [expr { $cursor + $cell_width }]
-  }
-  puts [format "Clock cells of group %d: x %.2f to %.2f um at y %.2f um" $group \
-    [expr { double($first) / $dbu }] [expr { double($cursor) / $dbu }] [expr { double($clock_row_y) / $dbu }]]
+set width 0
+foreach inst $cells {
+  incr width [[$inst getMaster] getWidth]
 }
+set cursor [expr { ($centre_x - $width / 2) / $site_width * $site_width }]
+set first $cursor
+foreach inst $cells {
+  set cell_width [[$inst getMaster] getWidth]
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span low high
+    if { $cursor < $high && $cursor + $cell_width > $low } {
+      set cursor [expr { ($high + $site_width - 1) / $site_width * $site_width }]
+    }
+  }
+  $inst setOrient R0
+  $inst setLocation $cursor $clock_row_y
+  $inst setPlacementStatus FIRM
+  lappend blocked [list $cursor [expr { $cursor + $cell_width }]]
+  set cursor [expr { $cursor + $cell_width }]
+}
+puts [format "Clock root: %d cells at x %.2f to %.2f um, y %.2f um" [llength $cells] \
+  [expr { double($first) / $dbu }] [expr { double($cursor) / $dbu }] [expr { double($clock_row_y) / $dbu }]]

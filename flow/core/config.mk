@@ -76,30 +76,40 @@ export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN   = 5
 
 # CLOCK TREE
-# The tree builder balances the top's flops against the tiles' clock pins,
-# whose insertion delays come from the tiles' timing views. Timing is
-# repaired in the hook, once the port budgets can follow the tree.
+# The clock structure (flow/core/clock_structure.tcl) is built before global
+# placement: trunks from the west pins to the root, one branch of equal
+# stages and length for each clock mux, and taps at the tiles' clock pins and
+# for the top's registers. The tree builder makes only the leaf trees below
+# the taps of the top's registers. A segment of 60 um keeps each stage's wire delay
+# small against its cell delay, so the branches' stages match across
+# corners. Below the root the clock cells are RVT, as in the tiles' own
+# trees, so that the top's registers and the tiles' flops move alike from
+# corner to corner: with LVT there, the first tree stage of this structure
+# put the top's registers with the tiles' flops at SS and 56 ps after them
+# at FF. The trunks are common to every sink and stay LVT.
+export CLOCK_TRUNK_CELL   = BUFx16f_ASAP7_75t_L
+export CLOCK_BRANCH_CELL  = BUFx12f_ASAP7_75t_R
+export CLOCK_TAP_CELL     = BUFx12f_ASAP7_75t_R
+# Delay chains, longer than the tuning needs: on the first tree stage of
+# this structure the core tap took 5 LVT buffers, the APB tap 12 and each
+# retiming flop 8.
+export CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_R
+export CLOCK_CORE_DELAYS  = 12
+export CLOCK_APB_DELAYS   = 18
+export CLOCK_RETIME_DELAYS = 12
+export CLOCK_SEGMENT_UM   = 60
 export SKIP_CTS_REPAIR_TIMING = 1
-# LVT buffers keep the trees' insertion delay, and with it the derated
-# skew between far branches, low. The tree builder spends no skew on
-# purpose. It balances the tiles' clock pins against their insertion delays
-# from the timing views, so that the flops inside the tiles and the top's
-# flops see the clock together and the flit inputs, which pass straight to
-# the tiles, meet hold without buffers.
-export CORE_CTS_MAX_SKEW      = 40
-# A slew aim of 60 ps at the register pins: on the fourth placement, tree
-# builds in a scratch session with the slow corner put the top's flops at
-# 574 to 692 ps and the tiles' pins at 388 to 412 ps (their flops about
-# 190 ps later), against 747 to 875 ps and 386 to 501 ps with the
-# libraries' aim, which left the top's flops about 150 ps behind the
-# tiles'. An aim of 40 ps was worse (685 to 885 ps).
+export CORE_CTS_MAX_SKEW      = 20
 export CORE_CTS_MAX_SLEW      = 60
-export CORE_CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The tree builder's -clk_nets, the taps of the core bins and the APB tap,
+# are added by flow/core/pre_cts.tcl once it has built them.
+export CLOCK_BIN_UM       = 40
+export CLOCK_BIN_SITE_UM  = 3.5
+export CORE_CTS_BUFFERS       = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export CTS_ARGS               = -repair_clock_nets -may_skew 0 \
-  -buf_list {$(CORE_CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L -max_slew $(CORE_CTS_MAX_SLEW) \
+  -buf_list {$(CORE_CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_R -max_slew $(CORE_CTS_MAX_SLEW) \
   $(if $(PNR_CTS_SKEW_OPTION),$(PNR_CTS_SKEW_OPTION) $(CORE_CTS_MAX_SKEW))
 export PRE_CTS_TCL            = $(CORE_FLOW_DIR)pre_cts.tcl
-export POST_CTS_TCL           = $(CORE_FLOW_DIR)post_cts.tcl
 export CORE_HOLD_MARGIN       = 5
 # test_mode is cut into one buffered segment for each pair of tiles
 # (flow/core/test_mode_tree.tcl).

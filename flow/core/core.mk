@@ -25,7 +25,8 @@ CORE_FLOORPLAN_INPUTS := flow/core/config.mk flow/core/geometry.tcl flow/core/fl
   flow/core/macros.tcl flow/core/pins.tcl flow/core/taps.tcl flow/core/pdn.tcl flow/core/bumps.tcl \
   flow/core/fastroute.tcl flow/core/scan.tcl flow/common/scan_swap.tcl $(CORE_SDC_FILES)
 CORE_TILE_VIEWS := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
-CORE_PLACE_INPUTS := flow/core/regions.tcl flow/core/pre_global_place.tcl flow/core/port_buffers.tcl flow/core/clock_cells.tcl flow/core/stitch.tcl flow/common/scan_stitch.tcl \
+CORE_PLACE_INPUTS := flow/core/regions.tcl flow/core/pre_global_place.tcl flow/core/port_buffers.tcl flow/core/clock_cells.tcl \
+  flow/core/clock_structure.tcl flow/core/clock_bins.tcl flow/core/legal_sites.tcl flow/core/stitch.tcl flow/common/scan_stitch.tcl \
   flow/core/repair.tcl flow/core/long_nets.tcl $(PNR_HOOKS)
 # The platform's barred cells and the flops without a scan twin. Scan flops
 # stay free, so that repair can size them.
@@ -108,11 +109,19 @@ core-place-modes: $(CORE_BUILD)/placed.odb
 	done
 
 # CLOCK TREE
-# The flow's tree step starts from the repaired placement. The hook repairs
-# setup and hold in the functional mode, hold in shift, and the scan enable
-# trees in capture.
-CORE_CTS_INPUTS := flow/core/pre_cts.tcl flow/core/post_cts.tcl flow/core/tile_clocks.tcl flow/core/repair_func_hold.tcl flow/core/repair_modes.tcl \
-  flow/core/lock_clock_cells.tcl flow/core/test_mode_tree.tcl $(CORE_SDC_FILES)
+# The flow's tree step builds the leaf trees below the register taps. Then,
+# each in a session of its own: the taps' delays are set at the slow corner
+# and reported at the fast one, and setup is repaired at the slow corner.
+# The merged implementation constraints are then compared with each mode's
+# on sampled endpoints, hold is repaired once for all modes with both
+# corners loaded, and each mode is timed again for the record.
+CORE_CTS_INPUTS := flow/core/pre_cts.tcl flow/core/clock_bins.tcl flow/core/legal_sites.tcl flow/core/clock_tune.tcl flow/core/tile_insertion.tcl flow/core/repair_setup.tcl \
+  flow/core/check_merged.tcl flow/core/repair_hold.tcl flow/core/lock_clock_cells.tcl flow/core/test_mode_tree.tcl \
+  $(CORE_SDC_FILES) constraints/xbar_core_impl.sdc
+CORE_CHECK = DB_IN=$(ROOT)/$@ SLOW_LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
+  FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl
+CORE_TUNE = DB_IN=$(ROOT)/$@ DB_OUT=$(ROOT)/$@ FUNC_SDC=$(ROOT)/constraints/xbar_core_func.sdc \
+  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl TOLERANCE=8
 
 .PHONY: core-cts core-grt core-route core-final
 core-cts: $(CORE_RESULTS)/4_cts.odb
@@ -122,16 +131,31 @@ $(CORE_RESULTS)/4_cts.odb: $(CORE_BUILD)/placed.odb $(call content_stamp,xbar_co
 	cp constraints/xbar_core_func.sdc $(CORE_RESULTS)/3_place.sdc
 	$(CORE_FLOW) do-cts
 	mkdir -p $(CORE_BUILD)/reports
-	DB_IN=$(ROOT)/$@ DB_OUT=$(ROOT)/$@ LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" \
-	  FUNC_SDC=$(ROOT)/constraints/xbar_core_func.sdc TILE_CLOCKS_TCL=$(ROOT)/flow/core/tile_clocks.tcl \
-	  LOCK_CLOCK_CELLS_TCL=$(ROOT)/flow/core/lock_clock_cells.tcl \
-	  TILE_CLOCK_BUFFER=BUFx4_ASAP7_75t_L TILE_CLOCK_TOLERANCE=5 TILE_CLOCK_MAX_BUFFERS=24 \
-	  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl DONT_USE_CELLS="$(CORE_DONT_USE)" HOLD_MARGIN=5 HOLD_BUFFER_PCT=5 \
-	  $(call pnr_script,flow/core/repair_func_hold.tcl) > $(CORE_BUILD)/reports/cts_func_hold.log
-	DB_IN=$(ROOT)/$@ DB_OUT=$(ROOT)/$@ LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" \
-	  SHIFT_SDC=$(ROOT)/constraints/xbar_core_shift.sdc CAPTURE_SDC=$(ROOT)/constraints/xbar_core_capture.sdc \
-	  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl DONT_USE_CELLS="$(CORE_DONT_USE)" HOLD_MARGIN=5 HOLD_BUFFER_PCT=2 \
-	  $(call pnr_script,flow/core/repair_modes.tcl) > $(CORE_BUILD)/reports/cts_modes.log
+	$(CORE_TUNE) APPLY=1 LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
+	  $(call pnr_script,flow/core/clock_tune.tcl) > $(CORE_BUILD)/reports/cts_tune_slow.log
+	$(CORE_TUNE) APPLY=0 LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" \
+	  $(call pnr_script,flow/core/clock_tune.tcl) > $(CORE_BUILD)/reports/cts_tune_fast.log
+	DB_IN=$(ROOT)/$@ DB_OUT=$(ROOT)/$@ LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
+	  FUNC_SDC=$(ROOT)/constraints/xbar_core_func.sdc LOCK_CLOCK_CELLS_TCL=$(ROOT)/flow/core/lock_clock_cells.tcl \
+	  TEST_MODE_TREE_TCL=$(ROOT)/flow/core/test_mode_tree.tcl TEST_MODE_SEGMENTS=4 TEST_MODE_BUFFER=BUFx4_ASAP7_75t_R \
+	  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl DONT_USE_CELLS="$(CORE_DONT_USE)" \
+	  $(call pnr_script,flow/core/repair_setup.tcl) > $(CORE_BUILD)/reports/cts_setup.log
+	for mode in func shift capture; do \
+	  $(CORE_CHECK) SDC=$(ROOT)/constraints/xbar_core_$$mode.sdc SLACK_TABLE=$(ROOT)/$(CORE_BUILD)/reports/slacks_$$mode.tcl \
+	    $(call pnr_script,flow/core/check_merged.tcl) > $(CORE_BUILD)/reports/cts_check_$$mode.log || exit 1; \
+	done
+	$(CORE_CHECK) SDC=$(ROOT)/constraints/xbar_core_impl.sdc SLACK_TABLE=$(ROOT)/$(CORE_BUILD)/reports/slacks_merged.tcl \
+	  MODE_TABLES="$(foreach mode,func shift capture,$(mode) $(ROOT)/$(CORE_BUILD)/reports/slacks_$(mode).tcl)" PESSIMISM_PS=2 \
+	  $(call pnr_script,flow/core/check_merged.tcl) > $(CORE_BUILD)/reports/cts_check_merged.log
+	DB_IN=$(ROOT)/$@ DB_OUT=$(ROOT)/$@ SLOW_LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
+	  FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" IMPL_SDC=$(ROOT)/constraints/xbar_core_impl.sdc \
+	  LOCK_CLOCK_CELLS_TCL=$(ROOT)/flow/core/lock_clock_cells.tcl SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  DONT_USE_CELLS="$(CORE_DONT_USE)" HOLD_MARGIN=5 HOLD_BUFFER_PCT=5 \
+	  $(call pnr_script,flow/core/repair_hold.tcl) > $(CORE_BUILD)/reports/cts_hold.log
+	for mode in func shift capture; do \
+	  $(CORE_CHECK) SDC=$(ROOT)/constraints/xbar_core_$$mode.sdc SLACK_TABLE=$(ROOT)/$(CORE_BUILD)/reports/slacks_after_$$mode.tcl \
+	    $(call pnr_script,flow/core/check_merged.tcl) > $(CORE_BUILD)/reports/cts_after_$$mode.log || exit 1; \
+	done
 
 # GLOBAL ROUTE
 core-grt: $(CORE_RESULTS)/5_1_grt.odb

@@ -1,2 +1,3 @@
 source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] clock_cells.tcl]
+source [file join [file dirname [info script]] clock_structure.tcl]
