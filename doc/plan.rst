@@ -422,23 +422,31 @@ leaves its sites free. Its parts are:
   away from its tiles and turns back at a buffer. In function mode every
   tile pin sees the same stages and wire; in shift and capture each branch
   carries its phase.
-* Register taps. The branch of ``u_clk_mux0`` also feeds one tap in the
-  centre channel for every ``clk`` register of the top, and ``u_pclk_mux``
-  one tap in the APB region for the APB registers. The tree builder makes
-  only the leaf trees below these two taps (``-clk_nets``). With one tap the
-  allocation loop's registers share their leaf tree as far as its fanout
-  allows, which keeps the unshared part of the clock paths, where OCV is
-  charged, short.
+* Register taps. The branch of ``u_clk_mux0`` also feeds the top's ``clk``
+  registers, and ``u_pclk_mux`` one tap in the APB region for the APB
+  registers. One tap for all 3,935 core registers gave leaf trees of 70 to
+  132 ps of skew whatever the cluster settings (``runs/core-cts-3.rst``),
+  so the channels from the APB region to the east end of the loop region
+  are cut into bins (``flow/core/clock_bins.tcl``), each with a tap at its
+  middle for the registers placed nearest to it. The bins' sites are kept
+  free by placement blockages until ``flow/core/pre_cts.tcl`` builds the
+  taps there, with their delay chains and three hubs (south, north,
+  vertical channels) fed by one arm from the root. The tree builder makes
+  only the leaf trees below these taps (``-clk_nets``). The allocation
+  loop's registers share every stage down to their hubs, and each bin's
+  tree is short, which keeps both the skew and the unshared part of the
+  clock paths, where OCV is charged, small.
 * Tap delays. The tiles' flops clock at their pin's arrival plus the
   insertion delay of their own tree (about 230 ps at SS and 120 ps at FF,
   from the tile's timing views). Once the leaf trees stand,
-  ``flow/core/clock_tune.tcl`` puts buffers in front of the core tap until
-  the top's registers clock with the mean of the tiles' flops at SS, and in
-  front of the APB tap until the APB registers reach the same latency on
-  ``pclk``. The same is reported at FF.
+  ``flow/core/clock_tune.tcl`` shortens each bin's delay chain until its
+  registers clock with the mean of the tiles' flops at SS, and the APB
+  tap's until the APB registers reach the core's latency on ``pclk``. The
+  same is reported at FF. The cells below the root are RVT like the tiles'
+  own trees, so that the two move alike from corner to corner.
 * Scan enable retiming. The retiming flop of each phase (``u_scan_en_retime<k>``)
   sits at the tap of the first of its two tiles and clocks from there
-  through a chain of buffers that the same script lengthens to its tiles'
+  through a chain of buffers that the same script shortens to its tiles'
   insertion delay, so that it clocks with its tiles' flops at SS and FF.
 
 A miss in latency or spread is mended in this structure, not by hold

@@ -164,6 +164,33 @@ decided something.
      - 85,856
      - not run
      - 
+   * - core-place-6 (not taken)
+     - cf7a450 and a trial region
+     - placement and repair, accepts in the middle
+     - -699.6
+     - -183.0
+     - 
+     - 173,774
+     - not run
+     - 
+   * - core-place-7 (ninth placement)
+     - 59adc72
+     - placement and repair
+     - +32.2
+     - 0
+     - +8.0
+     - 11,732
+     - not run
+     - 4,256.4 (synthesis)
+   * - core-cts-3
+     - 59adc72
+     - clock structure, tap delays, setup repair, merged hold repair, global route
+     - -293.9 (trees); -607.3 (global routes)
+     - 
+     - -57.4 (FF, func)
+     - 14,996
+     - not run
+     - 
 
 Records
 -------
@@ -202,3 +229,9 @@ Records
   M4 to M7 and the repair at high effort.
 * ``core-cts-2.rst``: the trees and global route of the fifth placement, and
   why setup falls from -21.5 ps to -2.47 ns in the tree stage.
+* ``core-place-6.rst``: a trial with the accepts in the middle of the loop
+  region, not taken.
+* ``core-place-7.rst``: the seventh to ninth top placements, with the reset
+  pipeline and the clock root; the loop leaves placement with +32.1 ps.
+* ``core-cts-3.rst``: the tree stage of the designed clock structure, the
+  merged hold repair and the global route.

@@ -52,3 +52,17 @@ Changes after the freeze
   and 4,365.5 um2 at synthesis (``make core-synth``); the tile, its outline
   and the die do not change (``core-place-5.rst``).
 
+* 3476843, reason: the tree stage of the fifth placement
+  (``core-cts-2.rst``), where the one reset net from ``u_rst_sync`` to 3,965
+  flops cost -736.7 ps, and design review CR-2. Twenty registered copies of
+  the core reset, one stage to every core flop, and the ``scan_en``
+  retiming flops at the top level, clocked from their phase group's clock
+  mux and cleared by the core reset. The core leaves reset one edge later
+  (by the fourth rising edge of ``clk``), and the first four edges of
+  every phase after a release are capture edges; the specification, the
+  reference model and the bench say so, the function check passes with the
+  same throughput (628 flits per output per kcycle) and every mutant caught,
+  the synthesized netlist is proved equal to the RTL (``make
+  core-equiv-synth``), and ``make sched-equiv`` still passes. The top then
+  has 34,232 cells, 3,985 flops and 4,256.4 um2 at synthesis; the tile does
+  not change.

@@ -1,0 +1,168 @@
+Tree stage of the designed clock structure
+==========================================
+
+RTL 3476843, flow 59adc72 (its ninth placement is ``runs/core-place-7.rst``);
+``make core-cts core-grt``, four threads. Two earlier states of the
+structure on the seventh and eighth placements were judged at the tree
+stage and changed; they are recorded here too.
+
+Structure
+---------
+
+The trunks, root, branches and tile taps are as the implementation plan
+describes them (Clock distribution). What changed between the three trials
+is how the top's registers hang from the root:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Trial
+     - Core registers
+     - Found
+   * - a (seventh placement)
+     - One tap in the centre channel, LVT cells below the root, delay
+       buffers added after the tree
+     - Leaf tree 194 to 264 ps (70 ps of skew), 185 ps of slew at a
+       register. Core registers with the tiles' flops at SS (785.9 against
+       792.4 ps) but 56 ps after them at FF (547.8 against 491.4 ps). The
+       added delay buffers landed in full rows, and legalisation moved
+       cells up to 100 um, which slowed the loop's data paths by about
+       250 ps. Setup -234.0 ps after the tree.
+   * - b (eighth placement)
+     - One tap, RVT below the root, delay chains placed and kept free
+       before global placement and shortened after the tree
+     - FF within 12 ps of the tiles' flops; leaf tree 246 to 355 ps (109
+       ps of skew). The hold session's electrical repair put 411 weak
+       buffers on the command bus and setup fell from -120.6 to -627.5 ps.
+   * - c (ninth placement)
+     - 18 bins of channel of at most 40 um, each with a tap, a delay chain
+       kept free before placement, and a leaf tree; no electrical repair in
+       the hold session
+     - Figures below.
+
+One tree over the whole span did not balance with any setting tried on the
+eighth placement: 88.1 ps of skew and 206.7 ps of slew at a register with
+the stock clusters, 132.2 and 186.7 ps with a sink slew limit of 50 ps,
+70.7 and 110.9 ps with clusters of 32 sinks over 40 um and that limit. So
+the loop's registers do not share one leaf tree as design review CR-1
+asked; they share everything down to the hubs, and the bins' trees are
+short. In trial c the bins' own trees had 3 to 15 ps of skew, except the
+four bins of 345 to 390 registers at the west end (35 to 43 ps, 125 to 174
+ps of slew).
+
+Clocks (trial c)
+----------------
+
+``make core-clock-report`` on the tree stage, before hold repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Tiles' flops (pin plus view insertion)
+     - 843.8 to 862.0 ps
+     - 510.2 to 516.0 ps
+     - 
+   * - Core registers, mean
+     - 846.3 ps
+     - 492.5 ps
+     - 
+   * - Port registers on clk, below / above the mean
+     - 27.0 / 28.0 ps
+     - 37.3 / 30.4 ps
+     - 50 ps
+   * - Phase spreads 0 / 1 / 2 / 3
+     - 56.2 / 3.9 / 2.7 / 3.9 ps
+     - 67.7 / 10.7 / 10.2 / 10.7 ps
+     - 100 ps
+   * - Clock-pin slew at TT
+     - 882 of 3,993 pins over, worst 169.5 ps
+     - 
+     - 60 ps
+
+On the third routed top the port registers had spread 173.4 ps, the phases
+107 to 128 ps and the clk registers 282 ps; 1,582 pins were over the slew
+limit, worst 256.9 ps. The slew misses sit in the four large west bins.
+
+Hold repair in one session (trial c)
+------------------------------------
+
+The merged constraints matched the worse of the modes on all 812 compared
+figures (``check_merged: PASS``, within 1 ps better and 2 ps worse). The
+repair then added 2,930 hold buffers and stopped at its cap of 5% of the
+cells. Worst figures by mode, before and after:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Mode
+     - Setup SS before
+     - Setup SS after
+     - Hold FF before
+     - Hold FF after
+   * - func
+     - -292.5 ps
+     - -293.9 ps
+     - -64.5 ps
+     - -57.4 ps
+   * - shift and capture (rst_n release aside)
+     - +514.5 ps
+     - +480.2 ps
+     - -82.9 ps
+     - -72.0 ps
+
+The test modes' rst_n removal at the test-clock reset synchroniser (-455.4
+ps at FF) is cut from the repair as before and stays for sign-off. The
+repair bought little hold for its cells: the flit inputs stay at -41.8 ps
+in function mode and -56.2 ps in shift, where the tiles' own input hold
+arcs need more than the port buffer gives.
+
+Setup after the trees (trial c)
+-------------------------------
+
+The worst functional path is a tile control input: from
+``u_flit_ctrl_south.g_output[1].u_skid_ctrl.ctl_skid_write[1]`` to
+``u_tile7/ctl_skid_write[19]``, launched at 838 ps and captured at the tile
+pin at 551 ps plus a setup of 21.5 ps, with 1,030 ps of data path in weak
+buffers over 280 um::
+
+               838.0  838.0   clock network delay (propagated)
+                     1867.9   data arrival time
+               551.3 1551.3   clock network delay (propagated)
+                     1580.6   data required time
+                     -287.3   slack (VIOLATED)
+
+The top's registers clock with the tiles' flops, about 210 ps after the
+tiles' pins, so every path from a top register into a tile loses that much
+against ideal clocks. The allocation loop's registers are at -132.1 ps
+before hold repair and -159.7 ps after it.
+
+Global route (trial c)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - core-cts-2
+     - This run
+   * - Overflow of the first global route after the trees
+     - 85,856 tracks
+     - 14,996 tracks
+   * - Setup at SS on the global routes
+     - -1,353.4 ps
+     - -607.3 ps
+   * - After the flow's electrical repair on the global routes
+     - -1,629.5 ps, 12,402 buffers
+     - -763.0 ps, 12,088 buffers, 69.6k tracks
+
+Not done: detailed routing (the gate of no overflow is not met), and the
+four large west bins, the tile control paths and the flit input hold are
+open.
