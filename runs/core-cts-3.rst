@@ -163,6 +163,16 @@ Global route (trial c)
      - -1,629.5 ps, 12,402 buffers
      - -763.0 ps, 12,088 buffers, 69.6k tracks
 
+Smaller bins (trial d, not taken)
+---------------------------------
+
+Bins of at most 25 um (31 taps, the tenth placement, +35.9 ps and 14.0k
+tracks at placement, flow not committed) brought the slew misses at TT to
+698 pins, worst 122.2 ps, and the port registers to within 31.0 / 19.0 ps
+of the mean at SS, but the loop fell to -436.5 ps after the hold repair
+(-159.7 ps with bins of 40 um) and the tile control inputs to -309.9 ps.
+The 40 um bins stay.
+
 Not done: detailed routing (the gate of no overflow is not met), and the
 four large west bins, the tile control paths and the flit input hold are
 open.

@@ -7,9 +7,10 @@ module xbar_core_reset_x_tb;
   localparam realtime CLK_PERIOD      = 1.0;
   localparam realtime PCLK_PERIOD     = 10.0;
   localparam realtime TEST_CLK_PERIOD = 2.5;
-  localparam int CORE_RESET_CYCLES = 16;             // rst_n minimum, clk cycles
+  localparam int CORE_RESET_CYCLES = 4;              // rst_n minimum, clk cycles
   localparam int APB_RESET_CYCLES  = 4;              // presetn minimum, pclk cycles
-  localparam int SETTLE_EDGES      = 3;              // clk edges to leave reset
+  localparam int SETTLE_EDGES      = 4;              // clk edges to leave reset
+  localparam int ENTRY_EDGES       = 3;              // clk edges until the outputs are low
   localparam int CHECK_CYCLES      = 500;
   localparam int APB_WAIT_CYCLES   = 32;             // pclk cycles for pready
   localparam logic [31:0] ID_VALUE = 32'h5842_0001;
@@ -98,12 +99,13 @@ module xbar_core_reset_x_tb;
   end
 
   // OUTPUTS IN RESET
-  // The grant and output registers have a synchronous reset, so they are
-  // low from the first clk edge after rst_n falls until the release.
+  // The grant and output registers have a synchronous reset behind the
+  // synchroniser and one stage of reset copies, so they are low from the
+  // third clk edge after rst_n falls until the release.
   int reset_cycles_high = 0;
 
   initial begin
-    @(posedge clk);
+    repeat (ENTRY_EDGES) @(posedge clk);
     forever begin
       @(negedge clk);
       if (rst_n === 1'b1)
@@ -179,8 +181,8 @@ module xbar_core_reset_x_tb;
       $display("xbar_core_reset_x_tb: ID read gave %h with apb_pslverr %b, expected %h", id_value,
                id_error, ID_VALUE);
     if (unknown_cycles == 0 && reset_cycles_high == 0 && id_read_done && id_value === ID_VALUE && id_error === 1'b0) begin
-      $display("xbar_core_reset_x_tb: PASS outputs low in reset, %0d cycles known from the third clk edge after rst_n rose, ID %h",
-               CHECK_CYCLES, id_value);
+      $display("xbar_core_reset_x_tb: PASS outputs low in reset, %0d cycles known from clk edge %0d after rst_n rose, ID %h",
+               CHECK_CYCLES, SETTLE_EDGES, id_value);
       $finish;
     end
     $display("xbar_core_reset_x_tb: FAIL %0d of %0d cycles with an unknown control output, %0d cycles in reset with an output not low, ID read %s",
