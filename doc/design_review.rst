@@ -253,7 +253,7 @@ The plan's second revision (Closing the top, in the implementation plan) was
 reviewed by a reviewer who read the requirements, the plan with that revision
 and the plan as built, and worked cases through the revision. Each fault below
 changed the plan. The last column names the run or test that covers the fix,
-and says where that run has not been made yet.
+and says what it has not covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +274,10 @@ and says where that run has not been made yet.
      - The loop leaves placement with at least +30 ps at SS with ideal
        clocks, OCV and uncertainty in. Its registers hang from one tap and
        share their leaf tree as far as fanout allows.
-     - The placement record's worst loop path at ideal clocks, and the
-       same paths read again with propagated clocks after the trees
-       (``runs/`` placement and tree-stage records).
+     - ``runs/core-place-7.rst``: +32.1 ps at placement. Read again after
+       the trees in ``runs/core-cts-3.rst``: -132.1 ps before hold repair,
+       open. One leaf tree did not balance over the loop's span, so its
+       registers share the structure down to their hubs, not one leaf.
    * - CR-2
      - The ``scan_en`` retiming flop of a phase, clocked straight from its
        tiles' tap, leads their flops by the tiles' 234 ps of insertion: a
@@ -289,10 +290,10 @@ and says where that run has not been made yet.
      - The flop's clock passes a delay matched to the tiles' insertion at
        SS and FF; the flop is cleared by the core reset; ``u_pclk_mux``
        sits at the root and drives a branch of the same structure.
-     - The clock report of the built tree (tap latency, phase spread and
-       port-register spread at SS and FF in every mode), the phase-skew
-       check, the sign-off's crossings and the four-state reset
-       simulation.
+     - ``make core-clock-report`` on the tree stage (``runs/core-cts-3.rst``):
+       phases 1 to 3 spread 2.7 to 3.9 ps at SS and 10.2 to 10.7 ps at FF;
+       ``make core-reset-x`` passes. The phase-skew check and the
+       sign-off's crossings on a routed top are not run yet.
    * - CR-3
      - With only the mux outputs declared exclusive, a test-mode
        ``in_flit`` delay on ``shift_phase1`` (launched at 2.5 ns) is
@@ -305,8 +306,8 @@ and says where that run has not been made yet.
        masters as physically exclusive, cut scan paths and the retimed
        ``scan_en`` nets for ``clk``, and before any repair compare on
        sample endpoints the merged slack with the worse per-mode figure.
-     - That comparison in the flow's log, and per-mode setup and hold
-       before and after the repair in the tree-stage record.
+     - ``check_merged: PASS`` on 812 figures, and the per-mode table
+       before and after the repair in ``runs/core-cts-3.rst``.
    * - CR-4
      - ``rst_n`` rises at t = 0 and a write that lowers ``CREDIT_INIT[1]``
        from 16 to 2 reaches the core's copy at 1 ns. The counts are held at
@@ -319,5 +320,5 @@ and says where that run has not been made yet.
        the counts leaving reset plus the write's acknowledge latency either
        value may be used, and the bench accepts both there; outside that
        window the rule stands.
-     - Bench run ``credit_init``, with writes placed before, inside and
-       after the window.
+     - Bench run ``credit_init``: 21 rounds with writes before, inside and
+       after the window, passing (function check of commit 3476843).
