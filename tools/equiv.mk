@@ -61,7 +61,10 @@ core-equiv-synth: $(CORE_EQUIV_SYNTH_NETLIST)
 # TOP, PLACED
 # The placed top, with its scan chains, port buffers and repair, against the
 # RTL. The tiles stay black boxes, scan_en is held low and scan_out is taken
-# off both sides, as for the tile.
+# off both sides, as for the tile. test_mode is held low too: the scan
+# enable retiming flops clear only with the core reset, which the check
+# does not apply, so with test_mode free the scan flops could take SI from
+# the first frame (NOT-EQUIVALENT at apb_pready on the ninth placement).
 CORE_PLACED_ODB        ?= $(BUILD)/xbar_core/placed.odb
 CORE_EQUIV_NETLIST     ?= $(EQUIV_BUILD)/xbar_core_placed.v
 CORE_EQUIV_WORK        ?= $(EQUIV_BUILD)/core_placed
@@ -75,7 +78,7 @@ $(EQUIV_BUILD)/xbar_core_placed.v: $(CORE_PLACED_ODB) tools/equiv/write_netlist.
 core-equiv: $(CORE_EQUIV_NETLIST)
 	$(call equiv_check,xbar_core,$(RTL_FILES),$<,$(CORE_EQUIV_STAGES),$(CORE_EQUIV_WORK), \
 	  --blackbox xbar_tile --clock clk --clock pclk --clock test_clk --several-clocks \
-	  --constant scan_en=0 --remove-port scan_out)
+	  --constant scan_en=0 --constant test_mode=0 --remove-port scan_out)
 
 # SCHEDULER AGAINST ITS ONE-CYCLE FORM
 # The scheduler applies its last match to its pointers and weighted round
