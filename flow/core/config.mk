@@ -90,11 +90,11 @@ export HOLD_SLACK_MARGIN   = 5
 export CLOCK_TRUNK_CELL   = BUFx16f_ASAP7_75t_L
 export CLOCK_BRANCH_CELL  = BUFx12f_ASAP7_75t_R
 export CLOCK_TAP_CELL     = BUFx12f_ASAP7_75t_R
-# Delay chains, longer than the tuning needs: on the first tree stage of
-# this structure the core tap took 5 LVT buffers, the APB tap 12 and each
-# retiming flop 8.
+# Delay chains, longer than the tuning needs: on the tree stage of the
+# ninth placement the core bins kept 3 to 7 buffers of 12, the APB tap 10
+# of 18 and each retiming flop 6 of 12.
 export CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_R
-export CLOCK_CORE_DELAYS  = 12
+export CLOCK_CORE_DELAYS  = 9
 export CLOCK_APB_DELAYS   = 18
 export CLOCK_RETIME_DELAYS = 12
 export CLOCK_SEGMENT_UM   = 60
@@ -105,6 +105,7 @@ export CORE_CTS_MAX_SLEW      = 60
 # are added by flow/core/pre_cts.tcl once it has built them.
 export CLOCK_BIN_UM       = 40
 export CLOCK_BIN_SITE_UM  = 3.5
+export CLOCK_BIN_REGISTERS = 240
 export CORE_CTS_BUFFERS       = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export CTS_ARGS               = -repair_clock_nets -may_skew 0 \
   -buf_list {$(CORE_CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_R -max_slew $(CORE_CTS_MAX_SLEW) \

@@ -80,23 +80,46 @@ foreach iterm [$mux_net getITerms] {
   dict lappend members [lindex $best 1] [pin_of $iterm]
 }
 
-set heads {}
-set taps {}
+# A bin with more registers than CLOCK_BIN_REGISTERS gets two taps, each
+# for the registers on its side of the bin's middle, in the bin's kept
+# sites: on the ninth placement the four west bins of 345 to 390 registers
+# held every clock pin over the slew limit.
+proc register_x { pin } {
+  lassign [[$::block findInst [get_full_name [get_property $pin instance]]] getLocation] x y
+  return $x
+}
+
+set parts {}
 foreach bin $bins {
   lassign $bin name x y
   if { ![dict exists $members $name] } {
     continue
   }
-  new_buffer $tap_cell $name [dict get $members $name] $x $y
+  set pins [dict get $members $name]
+  if { [llength $pins] <= $::env(CLOCK_BIN_REGISTERS) } {
+    lappend parts [list $name $x $y $pins]
+    continue
+  }
+  set sorted [lsort -integer -command { apply { {a b} { expr { [register_x $a] - [register_x $b] } } } } $pins]
+  set half [expr { [llength $sorted] / 2 }]
+  lappend parts [list ${name}_0 $x $y [lrange $sorted 0 [expr { $half - 1 }]]]
+  lappend parts [list ${name}_1 $x $y [lrange $sorted $half end]]
+}
+
+set heads {}
+set taps {}
+foreach part $parts {
+  lassign $part name x y pins
+  new_buffer $tap_cell $name $pins $x $y
   set loads [get_pins $name/A]
   for { set k [expr { $::env(CLOCK_CORE_DELAYS) - 1 }] } { $k >= 0 } { incr k -1 } {
     new_buffer $delay_cell ${name}_delay_$k $loads $x $y
     set loads [get_pins ${name}_delay_$k/A]
   }
-  set group [regsub {[0-9]+$} [string range $name 8 end] ""]
+  set group [regsub {[0-9_]+$} [string range $name 8 end] ""]
   dict lappend heads $group [list $loads $x $y]
   lappend taps $name
-  puts [format "Bin %s: %d registers at %.1f %.1f um" $name [llength [dict get $members $name]] $x $y]
+  puts [format "Bin %s: %d registers at %.1f %.1f um" $name [llength $pins] $x $y]
 }
 
 set root [[$::block findInst u_clk_mux0.u_select_ao] getBBox]

@@ -32,10 +32,10 @@ source $::env(LOCK_CLOCK_CELLS_TCL)
 # still reports the test modes' removal checks.
 set_false_path -hold -from [get_ports rst_n]
 
-# The retimed scan enables are free here, so their trees are repaired for
-# slew before hold.
-repair_design -slew_margin 10 -cap_margin 10
-estimate_parasitics -placement
+# No electrical repair here: with rst_n and the retimed scan enables timed
+# in every mode it put long chains of weak buffers on rst_n and the tile
+# command bus (rst_n to the test-clock reset synchroniser -1,548 ps, tile
+# control inputs -653 ps on the tree stage of the ninth placement).
 
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
