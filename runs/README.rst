@@ -182,13 +182,22 @@ decided something.
      - 11,732
      - not run
      - 4,256.4 (synthesis)
-   * - core-cts-3
+   * - core-cts-3, trial c
      - 59adc72
      - clock structure, tap delays, setup repair, merged hold repair, global route
      - -293.9 (trees); -607.3 (global routes)
      - 
      - -57.4 (FF, func)
      - 14,996
+     - not run
+     - 
+   * - core-cts-3, trial f
+     - da2af5d
+     - the same, large bins split, no electrical repair in the hold session
+     - -226.7 (trees); -532.7 (global routes)
+     - 
+     - -61.0 (FF, func)
+     - 27,396
      - not run
      - 
 

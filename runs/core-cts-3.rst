@@ -1,10 +1,11 @@
 Tree stage of the designed clock structure
 ==========================================
 
-RTL 3476843, flow 59adc72 (its ninth placement is ``runs/core-place-7.rst``);
-``make core-cts core-grt``, four threads. Two earlier states of the
-structure on the seventh and eighth placements were judged at the tree
-stage and changed; they are recorded here too.
+RTL 3476843, flows 59adc72 (trial c) and da2af5d (trial f, the flow as
+committed); the ninth placement (``runs/core-place-7.rst``), which both
+flows place alike; ``make core-cts core-grt``, four threads. Earlier
+states of the structure, on the seventh and eighth placements, and two
+trials that were not taken are recorded here too.
 
 Structure
 ---------
@@ -172,6 +173,72 @@ tracks at placement, flow not committed) brought the slew misses at TT to
 of the mean at SS, but the loop fell to -436.5 ps after the hold repair
 (-159.7 ps with bins of 40 um) and the tile control inputs to -309.9 ps.
 The 40 um bins stay.
+
+A slew aim of 40 ps for the tree builder on the ninth placement (trial e,
+``make core-cts CORE_CTS_MAX_SLEW=40``, not taken) left 937 pins over the
+limit, worst 163.0 ps, so the misses do not come from the aim: they sit in
+the four west bins of 345 to 390 registers (``u_credit_north`` worst). The
+same trial's setup repair after the trees ended at -149.7 ps where trial c
+ended at -292.5 ps on the same cells, and after hold repair the tile
+control inputs read -462.5 ps: the figures after the trees move by 150 ps
+between runs that differ only in the leaf trees.
+
+Split bins, no electrical repair in the hold session (trial f, da2af5d)
+-----------------------------------------------------------------------
+
+Two changes, each at a cause found above. Bins of more than 240 registers
+get two taps, one for each side of the bin's middle. The merged hold
+session no longer runs the electrical repair: in trial c it had turned
+``rst_n`` into a chain of about 50 weak buffers (rst_n to the test-clock
+reset synchroniser from +18.3 to -177.5 ps, and to -1,548.4 ps on a rerun
+with the split bins) and slowed the tile command bus (-91.3 to -653.1 ps on
+that rerun).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Trial c (59adc72)
+     - Trial f (da2af5d)
+   * - Port registers on clk about the mean, SS / FF
+     - 27.0/28.0, 37.3/30.4 ps
+     - 19.4/23.8, 37.6/12.5 ps
+   * - Phase 0 spread, SS / FF
+     - 56.2 / 67.7 ps
+     - 44.0 / 50.2 ps
+   * - Clock pins over 60 ps at TT
+     - 882, worst 169.5 ps
+     - 627, worst 126.9 ps
+   * - Func setup SS before / after hold repair
+     - -292.5 / -293.9 ps
+     - -226.7 / -226.7 ps
+   * - Func hold FF before / after hold repair
+     - -64.5 / -57.4 ps
+     - -61.0 / -61.0 ps
+   * - Shift hold FF before / after (rst_n release aside)
+     - -82.9 / -72.0 ps
+     - -90.9 / -91.3 ps
+   * - Hold buffers (cap 5%)
+     - 2,930
+     - 3,207
+   * - Overflow of the first global route
+     - 14,996 tracks
+     - 27,396 tracks
+   * - Setup at SS on the global routes
+     - -607.3 ps
+     - -532.7 ps
+   * - After the electrical repair on the global routes
+     - -763.0 ps, 12,088 buffers
+     - -1,094.9 ps, 10,178 buffers, 60.1k tracks
+
+In trial f the worst functional setup after the trees is the allocation
+loop (-226.7 ps) and the tile control inputs read -94 ps. The hold repair
+reaches its cap without mending the worst ends: the flit inputs stay at
+-41.5 ps in function mode and -67 ps in shift at FF, the request trackers'
+inputs at -61 ps. The global route after the trees overflows by twice as
+many tracks as trial c's; the hold buffers and the second set of taps are
+in the same channels, and this was not taken apart further.
 
 Not done: detailed routing (the gate of no overflow is not met), and the
 four large west bins, the tile control paths and the flit input hold are

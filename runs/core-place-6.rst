@@ -1,5 +1,5 @@
 Sixth top placement: accepts in the middle (not taken)
-=====================================================
+======================================================
 
 A trial of the loop's placement on commit cf7a450, with a variant of
 ``flow/core/regions.tcl`` that was not committed; ``make core-place``, four
