@@ -2,7 +2,10 @@
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints can measure only once the trees stand. The repair keeps the
 # settings of the placement's repair: no remapping, and a low price of area.
-# The slow corner alone is loaded, as sign-off times setup.
+# The slow corner alone is loaded, as sign-off times setup. No cell is made
+# smaller: the repair's sizing of every cell for slack and area shrank the
+# allocation loop's buffers on the ninth placement (BUFx6f to BUFx2), and
+# the loop stood at -226.7 ps after the trees against -120.4 ps without it.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -23,7 +26,7 @@ set_opt_config -area_per_period 10
 repair_design -case_ports -slew_margin 10 -cap_margin 10
 source $::env(TEST_MODE_TREE_TCL)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -skip_remap -setup_margin 0
+repair_timing -setup -repair_tns 100 -skip_remap -skip_size_down -setup_margin 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
