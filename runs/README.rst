@@ -200,6 +200,15 @@ decided something.
      - 27,396
      - not run
      - 
+   * - core-cts-3, trial g
+     - 7c7a020
+     - the same, no cell made smaller in the setup repair
+     - -120.4 (trees); -419.3 (global routes)
+     - 
+     - -51.1 (FF, func)
+     - 17,056
+     - not run
+     - 
 
 Records
 -------

@@ -1,8 +1,8 @@
 Tree stage of the designed clock structure
 ==========================================
 
-RTL 3476843, flows 59adc72 (trial c) and da2af5d (trial f, the flow as
-committed); the ninth placement (``runs/core-place-7.rst``), which both
+RTL 3476843, flows 59adc72 (trial c), da2af5d (trial f) and 7c7a020
+(trial g, the flow as committed); the ninth placement (``runs/core-place-7.rst``), which both
 flows place alike; ``make core-cts core-grt``, four threads. Earlier
 states of the structure, on the seventh and eighth placements, and two
 trials that were not taken are recorded here too.
@@ -239,6 +239,56 @@ reaches its cap without mending the worst ends: the flit inputs stay at
 inputs at -61 ps. The global route after the trees overflows by twice as
 many tracks as trial c's; the hold buffers and the second set of taps are
 in the same channels, and this was not taken apart further.
+
+Sizes kept in the setup repair (trial g, 7c7a020)
+-------------------------------------------------
+
+Trial f's worst path after the trees was the loop path of the ninth
+placement with the same cells, slower by about 230 ps: the setup repair
+after the trees had sized every cell for slack and area (38,201 resized,
+3,176 smaller, 24,608 to another threshold voltage) and shrunk the
+placement's buffers on the loop (BUFx6f to BUFx2). With no cell made
+smaller:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Trial f (da2af5d)
+     - Trial g (7c7a020)
+   * - Func setup SS after the setup repair / after hold repair
+     - -226.7 / -226.7 ps
+     - -120.3 / -120.4 ps (the loop)
+   * - Tile control inputs after hold repair
+     - -94 ps
+     - -47.2 ps
+   * - Func hold FF before / after hold repair
+     - -61.0 / -61.0 ps
+     - -60.8 / -51.1 ps
+   * - Shift hold FF before / after (rst_n release aside)
+     - -90.9 / -91.3 ps
+     - -82.8 / -73.1 ps
+   * - Hold buffers (cap 5%)
+     - 3,207
+     - 3,228
+   * - Overflow of the first global route
+     - 27,396 tracks
+     - 17,056 tracks
+   * - Setup at SS on the global routes
+     - -532.7 ps
+     - -419.3 ps
+   * - After the electrical repair on the global routes
+     - -1,094.9 ps, 10,178 buffers
+     - -1,154.3 ps, 10,014 buffers, 59.0k tracks
+
+The clocks are those of trial f (``make core-clock-report``: 628 pins over
+60 ps at TT, worst 127.3 ps; port registers 18.9/23.8 ps at SS and
+37.6/12.5 ps at FF; phase 0 43.8 ps at SS and 50.0 ps at FF). The flit
+inputs stay at -41.3 ps of hold in function mode and -55.4 ps in shift at
+FF. The flow's electrical repair on the global routes adds about 10,000
+buffers into channels that already overflow and costs 735 ps; it is still
+in the flow, because the sign-off's electrical limits need its repairs.
 
 Not done: detailed routing (the gate of no overflow is not met), and the
 four large west bins, the tile control paths and the flit input hold are
