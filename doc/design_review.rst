@@ -275,8 +275,7 @@ and says what it has not covered yet.
        clocks, OCV and uncertainty in. Its registers hang from one tap and
        share their leaf tree as far as fanout allows.
      - ``runs/core-place-7.rst``: +32.1 ps at placement. Read again after
-       the trees in ``runs/core-cts-3.rst``: -132.1 ps before hold repair,
-       open. One leaf tree did not balance over the loop's span, so its
+       the trees in ``runs/core-cts-3.rst`` (trial g): -120.4 ps, open. One leaf tree did not balance over the loop's span, so its
        registers share the structure down to their hubs, not one leaf.
    * - CR-2
      - The ``scan_en`` retiming flop of a phase, clocked straight from its
