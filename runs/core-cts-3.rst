@@ -290,6 +290,13 @@ FF. The flow's electrical repair on the global routes adds about 10,000
 buffers into channels that already overflow and costs 735 ps; it is still
 in the flow, because the sign-off's electrical limits need its repairs.
 
+A hold repair that keeps nothing in hand at ends that already meet
+(``-hold_missed_only``, trial h on trial g's flow, not taken) gave the same
+figures: 3,181 buffers to the cap, hold -51.1 ps func and -73.1 ps shift
+at FF. The ends that the cap leaves are the request trackers' and the flit
+inputs, fed straight from ports whose hold budget counts from the mean
+arrival.
+
 Not done: detailed routing (the gate of no overflow is not met), and the
 four large west bins, the tile control paths and the flit input hold are
 open.
