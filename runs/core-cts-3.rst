@@ -295,7 +295,10 @@ A hold repair that keeps nothing in hand at ends that already meet
 figures: 3,181 buffers to the cap, hold -51.1 ps func and -73.1 ps shift
 at FF. The ends that the cap leaves are the request trackers' and the flit
 inputs, fed straight from ports whose hold budget counts from the mean
-arrival.
+arrival. A cap of 10% (trial i, not taken) let the repair add 6,471
+buffers and left the same worst figures (-51.1 ps func, -73.1 ps shift at
+FF), so these ends are not mended by buffers on their own; that was not
+taken further.
 
 Not done: detailed routing (the gate of no overflow is not met), and the
 four large west bins, the tile control paths and the flit input hold are

@@ -117,7 +117,7 @@ core-place-modes: $(CORE_BUILD)/placed.odb
 # corners loaded, and each mode is timed again for the record.
 CORE_CTS_INPUTS := flow/core/pre_cts.tcl flow/core/clock_bins.tcl flow/core/legal_sites.tcl flow/core/clock_tune.tcl flow/core/tile_insertion.tcl flow/core/repair_setup.tcl \
   flow/core/check_merged.tcl flow/core/repair_hold.tcl flow/core/lock_clock_cells.tcl flow/core/test_mode_tree.tcl \
-  $(CORE_SDC_FILES) constraints/xbar_core_impl.sdc
+  $(CORE_SDC_FILES) constraints/xbar_core_impl.sdc flow/core/core.mk
 CORE_CHECK = DB_IN=$(ROOT)/$@ SLOW_LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
   FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl
 CORE_TUNE = DB_IN=$(ROOT)/$@ DB_OUT=$(ROOT)/$@ FUNC_SDC=$(ROOT)/constraints/xbar_core_func.sdc \
