@@ -21,9 +21,10 @@ module xbar_core_scan_tb;
   localparam int TILE_CHAIN_PORTS = NUM_TILES * TILE_SCAN_CHAINS;
   localparam int LONGEST_CHAIN = TILE_LONGEST_CHAIN > CORE_LONGEST_CHAIN ? TILE_LONGEST_CHAIN : CORE_LONGEST_CHAIN;
 
-  // The first edge of every phase after rst_n is a capture edge. Two chain
-  // lengths of shift follow it, then one capture edge and one length of unload.
-  localparam int FIRST_SHIFT_EDGE = 2;
+  // The first four edges of every phase after rst_n are capture edges, since
+  // the retimed scan_en stays low until the core leaves reset. Two chain
+  // lengths of shift follow them, then one capture edge and one length of unload.
+  localparam int FIRST_SHIFT_EDGE = 5;
   localparam int CAPTURE_EDGE     = FIRST_SHIFT_EDGE + 2 * LONGEST_CHAIN;
   localparam int LAST_EDGE        = CAPTURE_EDGE + LONGEST_CHAIN;
 
@@ -524,7 +525,7 @@ module xbar_core_scan_tb;
       int length = chain_length(chain);
       int measured;
       bit inversion;
-      for (int test_edge = length + 1; test_edge < CAPTURE_EDGE; test_edge++) begin
+      for (int test_edge = FIRST_SHIFT_EDGE + length - 1; test_edge < CAPTURE_EDGE; test_edge++) begin
         logic expected = shifted_in[chain][test_edge - length + 1] ^ out_parity(chain);
         shift_compared++;
         if (seen_out[chain][test_edge] !== expected)
