@@ -92,3 +92,39 @@ core-shift-ir: tile-shift-ir-cases
 	  $(foreach window,0 1 2 3,--run $(window) $(SHIFT_IR_BUILD)/core/core_window$(window).json \
 	    $(SHIFT_IR_IMAGES)/xbar_core_shift_ir_w$(window)) \
 	  --table $(SHIFT_IR_BUILD)/core/table.txt
+
+# STATIC IR AT FULL LOAD, BEFORE ROUTING
+# An estimate for the top's grid on a placed or tree-stage layout, with
+# parasitics estimated from placement. Every input and register output of
+# the top toggles at one rate, scaled until the top's cells draw their share
+# of the full-load power. That share is the sign-off's 99.96 mW
+# (runs/core-signoff-3.rst) less the tiles' 8 x 8.24 mW
+# (runs/tile-signoff-3.rst), and each tile draws its own 8.24 mW. The bump
+# feed points are the sources.
+CORE_IR_BUILD        ?= $(BUILD)/core_ir
+CORE_IR_LAYOUT       ?= $(BUILD)/xbar_core/placed.odb
+CORE_IR_SOURCES      ?= $(BUILD)/xbar_core/power_sources.toml
+CORE_IR_TOP_POWER_W  ?= 0.03404
+CORE_IR_TILE_POWER_W ?= 0.00824
+CORE_IR_LIMIT_PCT    ?= 1.92
+CORE_IR_LIBS := $(SHIFT_IR_LIBS) $(CORE_SHIFT_IR_TILE_LIB)
+
+.PHONY: core-ir
+core-ir:
+	@for input in $(CORE_IR_LAYOUT) $(CORE_IR_SOURCES) $(CORE_SHIFT_IR_TILE_LIB); do \
+	  [ -f $$input ] || { echo "core-ir: FAIL, no $$input"; exit 1; }; done
+	rm -rf $(CORE_IR_BUILD)
+	mkdir -p $(CORE_IR_BUILD)
+	python3 scripts/shift_ir.py sources --toml $(CORE_IR_SOURCES) --net VDD --voltage $(SHIFT_IR_SUPPLY) \
+	  --layer M9 --size-um $(CORE_SHIFT_IR_SOURCE_UM) --output $(CORE_IR_BUILD)/VDD.vsrc
+	python3 scripts/shift_ir.py sources --toml $(CORE_IR_SOURCES) --net VSS --voltage 0.0 \
+	  --layer M9 --size-um $(CORE_SHIFT_IR_SOURCE_UM) --output $(CORE_IR_BUILD)/VSS.vsrc
+	LAYOUT=$(CORE_IR_LAYOUT) LIBS="$(CORE_IR_LIBS)" LEFS="$(SHIFT_IR_LEFS) $(CORE_SHIFT_IR_TILE_LEF)" \
+	  SDC=constraints/xbar_core_func.sdc SET_RC=$(SHIFT_IR_PLATFORM)/setRC.tcl \
+	  LAYER_RESISTANCE="$(SHIFT_IR_LAYER_RESISTANCE)" SUPPLY=$(SHIFT_IR_SUPPLY) OUT_DIR=$(CORE_IR_BUILD) \
+	  TOP_POWER_W=$(CORE_IR_TOP_POWER_W) TILE_POWER_W=$(CORE_IR_TILE_POWER_W) TILE_MASTER=xbar_tile \
+	  POWER_NET=VDD GROUND_NET=VSS POWER_SOURCES=$(CORE_IR_BUILD)/VDD.vsrc GROUND_SOURCES=$(CORE_IR_BUILD)/VSS.vsrc \
+	  SOURCE_LAYER=M9 $(call pnr_script,scripts/core_ir.tcl) > $(CORE_IR_BUILD)/core_ir.log 2>&1 || { \
+	  tail -20 $(CORE_IR_BUILD)/core_ir.log; echo "core-ir: FAIL, log $(CORE_IR_BUILD)/core_ir.log"; exit 1; }
+	python3 scripts/core_ir.py --summary $(CORE_IR_BUILD)/summary.json --limit-pct $(CORE_IR_LIMIT_PCT) \
+	  --image $(CORE_IR_BUILD)/xbar_core_ir --table $(CORE_IR_BUILD)/table.txt
