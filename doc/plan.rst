@@ -522,6 +522,128 @@ drop at 1.25 times full load. The limits checked are therefore 0.48% in the
 tile and 1.92% at the top. In shift, each 2.5 ns window is charged with the
 switching of the phase that fires in it.
 
+Top grid
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Layer
+     - Each net (um)
+     - Extent
+   * - M1, M2
+     - 0.018 rails, every other row edge
+     - The channels' rows, joined to each other along their length.
+   * - M5
+     - 0.12 at 2.7
+     - The channels. Half the tile's pitch, so that no point of a rail is
+       more than 1.35 um from a strap of its net.
+   * - M6
+     - 0.288 at 5.4
+     - The channels only, two pairs in each long channel about 3 um from
+       its edges. The tiles' grid stops it at the tiles.
+   * - M7
+     - 0.544 at 10.8
+     - The whole die, joined to every M6 strap and tile pin it crosses.
+   * - M8, M9
+     - 1.6 at 5.2
+     - The whole die, power only.
+
+The first grid ran M5 at 5.4 um and M6 across the tiles too. Over a tile the
+top's M6 only ran beside M8, where the top's east-west wires need its
+tracks: stopped at the tiles, it leaves the global router 18% more M6
+resources. Most of that grid's drop lay below M7, in the channels' rails,
+via stacks and M5 (below).
+
+Drop budget
+~~~~~~~~~~~
+
+The budget follows the current of one rail from a bump to the cells. At
+full load the top and its tiles draw 99.96 mW at sign-off
+(``runs/core-signoff-3.rst``), 142.8 mA a rail at 0.7 V. The eight tiles take 8.24 mW each (``runs/tile-signoff-3.rst``),
+11.8 mA a tile, and the top's own cells 48.6 mA over the 18,900 um2 of
+channels, 2.6 uA/um2 on average. Each of a rail's 12 bumps carries 11.9 mA.
+
+Resistances are those of the platform's RC settings per micron at minimum
+width (M1 to M7 and the vias) and of the kit's extraction rules (M8, M9),
+with the cut counts of the grid's via arrays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Layer
+     - Per micron, minimum width
+     - Sheet
+     - In the grid
+   * - M1, M2
+     - 70.4, 46.2 ohm
+     - 1.27, 0.83 ohm/sq
+     - rails in parallel, 27.9 ohm/um
+   * - M5
+     - 19.3 ohm
+     - 0.46 ohm/sq
+     - 3.9 ohm/um
+   * - M6, M7
+     - 11.9, 12.5 ohm
+     - 0.38, 0.40 ohm/sq
+     - 1.32, 0.74 ohm/um
+   * - M8, M9
+     - 8.45, 8.90 ohm
+     - 0.34, 0.36 ohm/sq
+     - 1.10, 1.16 ohm/sq over a mesh of 1.6 in 5.2 um
+   * - V2, V3, V4 stack
+     - 17.2, 17.2, 11.8 ohm a cut
+     - 
+     - 3, 2 and 2 cuts, 20.2 ohm
+   * - V5, V6
+     - 11.8, 8.2 ohm a cut
+     - 
+     - 2 and 6 cuts, 5.9 and 1.4 ohm
+   * - V7, V8
+     - 8.2, 6.3 ohm a cut
+     - 
+     - 147 and 196 cuts, under 0.1 ohm
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Part of the path
+     - Budget
+     - Derivation
+   * - Bump to M7
+     - 0.55% (3.9 mV)
+     - A bump's 11.9 mA spreads from its 16 um pad (radius about 9 um) over
+       its 5,534 um2 of the strip (radius 42 um) in the M8/M9 mesh of about
+       1.13 ohm/sq: I Rs / 2 pi x (ln(42/9) - 1/2) = 2.3 mV. The M7 straps
+       carry about 0.15 mA each between M8 straps 5.2 um apart, under
+       0.3 mV with the vias.
+   * - M7 to the cells
+     - 0.7% (4.9 mV)
+     - Set by the hottest rail. At the average load the path adds 1 mV:
+       V6 0.2, M6 fed every 10.8 um 0.27, V5 0.22, M5 fed every 5.4 um 0.1,
+       the stack 0.08 and the rail 0.04 mV. Under a cluster of clock
+       buffers in a channel's outer row one rail carries about 147 uA over
+       5.4 um, twenty times the average. With the first grid its cells sat
+       7.7 mV below M7: 1.8 mV in the rail, 1.5 in the stack, 2.5 in the
+       3.7 um of M5 up from the nearest M6 strap and 1.4 in that V5. With
+       M5 every 2.7 um and M6 1.6 um from that row the same parts come to
+       0.2, 0.8, 0.5 and 0.5 mV.
+   * - Reserve
+     - 0.67% (4.7 mV)
+     - For routing, the workload's own activities and the clock trees as
+       built. The first grid read 1.52% to 1.63% in the estimate before
+       routing and 2.342% at sign-off of the first routed top, on another
+       placement.
+
+The estimate before routing (``make core-ir``, ``runs/core-ir-1.rst``) gives
+0.92% on VDD and 1.03% on VSS on the ninth placement with this grid, and
+0.92% and 0.94% on its tree stage, where the first grid gave 1.63% and
+1.58%, and 1.52% and 1.05%. Of the worst drop, 2.9 to 3.1 mV lies between
+the bumps and M7 with either grid.
+
 Budgets
 -------
 
