@@ -226,14 +226,18 @@ foreach net [signal_nets] {
 }
 
 # PORT BUFFERS
-# Kept cells with one input, one output and a port on one side.
-set port_buffer_nets {}
+# Kept cells with one input, one output and a port on one side. The nets on
+# both sides of the buffers of the flit ports are counted as flits, those
+# of every other port (requests, credits, grants, APB) as ports, where no
+# group before them claims them.
+set port_buffer_nets {flits {} ports {}}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net == "NULL" } {
     continue
   }
-  dict set port_buffer_nets $net 1
+  set kind [expr { [string match *_flit* [$bterm getName]] ? "flits" : "ports" }]
+  dict set port_buffer_nets $kind $net 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { ![master_is $inst buffer] || ![$inst isDoNotTouch] } {
@@ -241,7 +245,7 @@ foreach bterm [$block getBTerms] {
     }
     foreach other [$inst getITerms] {
       if { [$other getNet] != "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND} } {
-        dict set port_buffer_nets [$other getNet] 1
+        dict set port_buffer_nets $kind [$other getNet] 1
       }
     }
   }
@@ -251,7 +255,7 @@ foreach bterm [$block getBTerms] {
 # A net takes the first group that claims it, in this order. Only registers
 # keep their names through synthesis, so the loop's groups are found by the
 # registers that drive them and the buffers after those.
-set group_order {clocks reset scan grants vc_heads requests command flits other}
+set group_order {clocks reset scan grants vc_heads requests command flits ports other}
 set members [dict create]
 dict set members clocks [dict keys $clock_nets]
 dict set members reset [through_buffers [concat [nets_driven_by {u_rst_sync.rst_n_sync* u_rst_copy*}] \
@@ -262,7 +266,8 @@ dict set members grants [through_buffers [concat [port_nets {gnt_*}] \
 dict set members vc_heads [through_buffers [nets_driven_by {u_tracker_*.vc_*}]]
 dict set members requests [through_buffers [nets_driven_by {u_requests_*}]]
 dict set members command [through_buffers [concat [tile_pin_nets {ctl_*}] [nets_driven_by {*.ctl_*}]]]
-dict set members flits [concat [tile_pin_nets {in_flit* out_flit*}] [dict keys $port_buffer_nets]]
+dict set members flits [concat [tile_pin_nets {in_flit* out_flit*}] [dict keys [dict get $port_buffer_nets flits]]]
+dict set members ports [dict keys [dict get $port_buffer_nets ports]]
 set group_of {}
 set group_sizes {}
 foreach group [lrange $group_order 0 end-1] {
@@ -621,7 +626,7 @@ foreach net [signal_nets] {
 }
 
 # TABLE
-set columns {flits command vc_heads requests grants scan reset clocks other}
+set columns {flits ports command vc_heads requests grants scan reset clocks other}
 set lines {}
 lappend lines "Boundary use on [file tail $::env(DB)]: nets crossing each boundary against its free tracks, limit $limit_pct%"
 lappend lines "Loop region: [$loop_region getName] (region of group [$loop_group getName], which holds $most u_allocator cells)"

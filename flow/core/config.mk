@@ -54,7 +54,12 @@ export POWER_SOURCES_FILE   = $(CORE_BUILD)/power_sources.toml
 # so that the cells that repair adds still leave room for the loop's wires.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CORE_FLOW_DIR)regions.tcl
 export LOOP_DENSITY           = 0.68
-export CONTROL_DENSITY        = 0.60
+# The APB region's read logic gathers the credit snapshots and the
+# configuration at the loop region's west edge. At 0.60 it packed into 18 um
+# of channel there, and the channels west of u_tile3 overflowed global route
+# by 9.4k tracks before repair; at 0.45 it takes 24 um and they overflow by
+# 2.5k.
+export CONTROL_DENSITY        = 0.45
 export DONT_BUFFER_PORTS      = 1
 export PRE_GLOBAL_PLACE_TCL   = $(CORE_FLOW_DIR)pre_global_place.tcl
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R

@@ -78,25 +78,62 @@ foreach bterm [$block getBTerms] {
     set inst [$iterm getInst]
     if { ![$inst isBlock] && [[$inst getMaster] getName] in $port_masters } {
       $inst setDoNotTouch 1
-      lappend served [list $inst [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [$pin_box yMin]]
+      lappend served [list $inst [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [$pin_box yMin] [$bterm getName]]
     }
   }
 }
 puts "Port buffers: [llength $served]"
 
 # PORT BUFFER PLACEMENT
-# The buffers of the north and south pins are fixed in the PORT_BUFFER_ROWS
-# rows next to their edge, each as close below its pin as the row allows, so
-# that every flit wire stays straight and the control logic keeps the rest
-# of the channel. Buffers go in order of their pins' x, each to the row where
-# it lands nearest its pin, skipping cells already fixed there (taps).
+# The buffers of the north and south flit pins are fixed in the
+# PORT_BUFFER_ROWS rows next to their edge, each as close below its pin as
+# the row allows, so that every flit wire stays straight and the control
+# logic keeps the rest of the channel. Buffers go in order of their pins' x,
+# each to the row where it lands nearest its pin, skipping cells already
+# fixed there (taps, the clock root).
 set core [$block getCoreArea]
-set master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
-set width [$master getWidth]
 set row_count $::env(PORT_BUFFER_ROWS)
 set die [$block getDieArea]
 set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
 set tile0 [[$block findInst u_tile0] getBBox]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if { [$inst isBlock] } {
+    lappend tile_boxes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set tile_boxes [lsort -integer -index 0 $tile_boxes]
+
+# Spans of fixed cells by row
+proc fixed_row_spans { block } {
+  set spans {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$inst isFixed] && ![$inst isBlock] } {
+      dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  dict for {y list} $spans {
+    dict set spans $y [lsort -integer -index 0 $list]
+  }
+  return $spans
+}
+
+# First free site at or after x in a row, past the fixed spans there.
+proc past_fixed { spans y x width site_width } {
+  if { [dict exists $spans $y] } {
+    foreach span [dict get $spans $y] {
+      lassign $span low high
+      if { $x < $high && $x + $width > $low } {
+        set x [expr { ($high + $site_width - 1) / $site_width * $site_width }]
+      }
+    }
+  }
+  return $x
+}
+
 foreach side {north south} {
   # Rows of this edge, nearest first: {y orient {{x0 x1} ..}}
   set rows {}
@@ -107,51 +144,131 @@ foreach side {north south} {
     }
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
   }
-  set ys [lsort -integer [dict keys $rows]]
+  set edge_ys [lsort -integer [dict keys $rows]]
   if { $side == "north" } {
-    set ys [lreverse $ys]
+    set edge_ys [lreverse $edge_ys]
   }
-  set ys [lrange $ys 0 [expr { $row_count - 1 }]]
+  set ys [lrange $edge_ys 0 [expr { $row_count - 1 }]]
 
-  # Blocked spans in those rows: the taps
-  set blocked {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if { [$inst isFixed] && [$box yMin] in $ys } {
-      dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-  }
-
-  set wanted {}
+  set flit_wanted {}
+  set control_wanted {}
   foreach entry $served {
-    lassign $entry inst x y
-    if { ($side == "north") == ($y > $middle) && $x >= [$tile0 xMin] } {
-      lappend wanted $entry
+    lassign $entry inst x y name
+    if { ($side == "north") != ($y > $middle) || $x < [$tile0 xMin] } {
+      continue
+    }
+    if { [string match *_flit* $name] } {
+      lappend flit_wanted $entry
+    } else {
+      lappend control_wanted $entry
     }
   }
-  set wanted [lsort -integer -index 1 $wanted]
 
+  # CONTROL PORT BUFFERS
+  # The request, credit and grant pins and out_valid/out_class, about 300 on
+  # each edge, lie within 15 um at the centre channel. Their buffers need
+  # about 110 um of row, so in the PORT_BUFFER_ROWS rows they spilled into
+  # the flit rows and pushed the flit buffers of u_tile4 up to 5.7 um east of
+  # their pins. They are fixed first, in the channel's rows from the edge
+  # inwards, as many rows as they need. Each row is filled from the west
+  # without gaps, and each buffer, in the order of its pin's x, goes to the
+  # row whose next free site lies furthest west, so the buffers keep the
+  # order of their pins.
+  if { [llength $control_wanted] } {
+    set mean_x [expr { [tcl::mathop::+ {*}[lmap entry $control_wanted { lindex $entry 1 }]] / [llength $control_wanted] }]
+    set gap ""
+    foreach west [lrange $tile_boxes 0 end-1] east [lrange $tile_boxes 1 end] {
+      if { $mean_x >= [lindex $west 1] && $mean_x <= [lindex $east 0] } {
+        set gap [list [lindex $west 1] [lindex $east 0]]
+      }
+    }
+    if { $gap == "" } {
+      utl::error FLW 943 "The $side control pins have no channel between two tiles around x [expr { $mean_x / double([$block getDbUnitsPerMicron]) }] um."
+    }
+    lassign $gap gap_x0 gap_x1
+    set spans [fixed_row_spans $block]
+    set first [expr { ($gap_x0 + $site_width - 1) / $site_width * $site_width }]
+    set last [expr { $gap_x1 / $site_width * $site_width }]
+
+    # As many rows as the buffers fill to 95%, after the fixed cells there
+    set needed 0
+    foreach entry $control_wanted {
+      incr needed [[[lindex $entry 0] getMaster] getWidth]
+    }
+    set control_ys {}
+    set room 0
+    foreach y $edge_ys {
+      if { $room >= $needed / 0.95 } {
+        break
+      }
+      lappend control_ys $y
+      incr room [expr { $last - $first }]
+      if { [dict exists $spans $y] } {
+        foreach span [dict get $spans $y] {
+          lassign $span low high
+          incr room [expr { -max(0, min($high, $last) - max($low, $first)) }]
+        }
+      }
+    }
+    set cursor {}
+    foreach y $control_ys {
+      dict set cursor $y $first
+    }
+    set moved 0
+    set depth 0
+    foreach entry [lsort -integer -index 1 $control_wanted] {
+      lassign $entry inst x
+      set width [[$inst getMaster] getWidth]
+      set best ""
+      while { $best == "" } {
+        set level 0
+        foreach y $control_ys {
+          set candidate [past_fixed $spans $y [dict get $cursor $y] $width $site_width]
+          if { $candidate + $width <= $last } {
+            set cost [expr { $candidate + $level * $site_width }]
+            if { $best == "" || $cost < [lindex $best 0] } {
+              set best [list $cost $y $candidate $level]
+            }
+          }
+          incr level
+        }
+        # A further row where the ones taken are full
+        if { $best == "" } {
+          if { [llength $control_ys] == [llength $edge_ys] } {
+            utl::error FLW 944 "No room left for control port buffer [$inst getName] in the $side rows of the channel."
+          }
+          set y [lindex $edge_ys [llength $control_ys]]
+          lappend control_ys $y
+          dict set cursor $y $first
+        }
+      }
+      lassign $best cost y candidate level
+      $inst setOrient [lindex [dict get $rows $y] 0 2]
+      $inst setLocation $candidate $y
+      $inst setPlacementStatus FIRM
+      dict set cursor $y [expr { $candidate + $width }]
+      set moved [expr { max($moved, abs($candidate + $width / 2 - $x)) }]
+      set depth [expr { max($depth, $level + 1) }]
+    }
+    puts [format "Fixed %d control port buffers in the %s rows of the channel at x %.2f to %.2f um, %d rows deep, at most %.3f um from their pins" \
+      [llength $control_wanted] $side [expr { $gap_x0 / double([$block getDbUnitsPerMicron]) }] \
+      [expr { $gap_x1 / double([$block getDbUnitsPerMicron]) }] $depth [expr { $moved / double([$block getDbUnitsPerMicron]) }]]
+  }
+
+  # FLIT PORT BUFFERS
+  set spans [fixed_row_spans $block]
   set cursor {}
   foreach y $ys {
     dict set cursor $y [lindex [dict get $rows $y] 0 0]
-    dict set spans $y [expr { [dict exists $blocked $y] ? [lsort -integer -index 0 [dict get $blocked $y]] : {} }]
   }
-  set site [[lindex [$block getRows] 0] getSite]
-  set site_width [$site getWidth]
   set moved 0
-  foreach entry $wanted {
+  foreach entry [lsort -integer -index 1 $flit_wanted] {
     lassign $entry inst x
     set width [[$inst getMaster] getWidth]
     set target [expr { ($x - $width / 2) / $site_width * $site_width }]
     set best ""
     foreach y $ys {
-      set candidate [expr { max($target, [dict get $cursor $y]) }]
-      foreach span [dict get $spans $y] {
-        lassign $span low high
-        if { $candidate < $high && $candidate + $width > $low } {
-          set candidate [expr { ($high + $site_width - 1) / $site_width * $site_width }]
-        }
-      }
+      set candidate [past_fixed $spans $y [expr { max($target, [dict get $cursor $y]) }] $width $site_width]
       set row_end [lindex [dict get $rows $y] end 1]
       if { $candidate + $width > $row_end } {
         continue
@@ -171,7 +288,7 @@ foreach side {north south} {
     dict set cursor $y [expr { $candidate + $width }]
     set moved [expr { max($moved, $cost) }]
   }
-  puts "Fixed [llength $wanted] port buffers in the [llength $ys] $side rows, at most [expr { $moved / double([$block getDbUnitsPerMicron]) }] um from their pins"
+  puts "Fixed [llength $flit_wanted] flit port buffers in the [llength $ys] $side rows, at most [expr { $moved / double([$block getDbUnitsPerMicron]) }] um from their pins"
 }
 
 # WEST EDGE PORT BUFFERS
