@@ -79,6 +79,11 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # The chains are read only in shift and capture. In this mode scan_out
 # carries the last flop of each tile chain, which nothing samples.
 set_false_path -to [get_ports scan_out*]
+# Nothing captures scan_in either: the scan enables of the tiles and of the
+# top's flops are the retimed scan_en gated with test_mode, which is held low
+# here. The tiles' views still time their scan inputs, which would ask for
+# 600 um of scan wire at the core clock.
+set_false_path -from [get_ports scan_in*]
 
 # CROSSINGS
 # The configuration and snapshot handshake between pclk and clk is a

@@ -89,6 +89,8 @@ set_false_path -hold -from [get_clocks rst_n_release]
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 # scan_en is low in function mode, so no scan flop takes SI from a functional clock.
 set_false_path -from [get_clocks {clk pclk}] -to [get_pins -of_objects $scan_flops -filter "name == SI"]
+# Nor does a tile take scan_in on a functional clock, as in the function mode's constraints.
+set_false_path -from [get_ports scan_in*] -to [get_clocks clk]
 # The retimed enables stay low in function mode, so nothing that clk launches reaches them.
 set_false_path -from [get_clocks clk] \
   -to [concat [get_pins u_tile*/scan_en] [get_pins -of_objects $scan_flops -filter "name == SE"]]
