@@ -49,4 +49,15 @@ check_placement
 estimate_parasitics -placement
 report_wns
 report_tns
+
+# Legalisation moves the repair's new cells out of full rows, some of them
+# far: on one placement the repair ended at +55.7 ps and the legalised top
+# stood at -99.1 ps, with cells moved up to 196 um. A round on the legal
+# placement mends what the moves broke, and its own few cells move little.
+repair_timing -repair_tns 100 -skip_remap
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_wns
+report_tns
 write_db $::env(DB_OUT)
