@@ -481,6 +481,14 @@ keeps every mode's delay on that mode's clock.
    * - False paths from ``clk`` to ``u_tile*/scan_en`` and the SE pins of
        the top's scan flops
      - The retimed enables stay low in function mode.
+   * - False path from ``scan_in`` to ``clk``, also in the function
+       mode's own constraints
+     - The tiles' scan enables and the SE pins of the top's flops are the
+       retimed ``scan_en`` gated with ``test_mode``, which case analysis
+       holds low there, so no flop takes ``scan_in``. The tiles' views
+       still carry timing arcs from their ``scan_in`` pins, and the tile's
+       equivalence check, run with ``scan_en`` at 0, proves that no tile
+       register then depends on them.
    * - The functional bound on ``rst_n`` launched from a clock of its own
        (``rst_n_release``), in neither group
      - The bound covers the test clock's synchroniser as in function mode,
