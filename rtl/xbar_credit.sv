@@ -85,8 +85,16 @@ module xbar_credit import xbar_pkg::*; #(
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Judged only once the core reset has acted. core_rst_n is a registered
+  // copy, so at the first edge after power-up it and the state hold
+  // whatever the flops started with.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) if (!core_rst_n) checks_armed <= 1'b1;
   for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_check
-    count_at_least_minus_one: assert property (@(posedge clk) disable iff (!core_rst_n) !count[counter][SIGN] || (count[counter] == '1));
+    count_at_least_minus_one: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
+      !count[counter][SIGN] || (count[counter] == '1));
   end
+`endif
 
 endmodule

@@ -257,8 +257,18 @@ module xbar_skid_ctrl import xbar_pkg::*; #(
   assign skid_waiting = 2'(waiting);
 
   // CHECKS
-  skid_never_overflows: assert property (@(posedge clk) disable iff (!core_rst_n) !park || (|free));
-  waiting_within_depth: assert property (@(posedge clk) disable iff (!core_rst_n) waiting <= WAITING_BITS'(SKID_DEPTH));
-  credit_has_waiting_flit: assert property (@(posedge clk) disable iff (!core_rst_n) {1'b0, waiting_served} <= 4'(waiting) + 4'(match_valid && !match_credited));
+`ifndef SYNTHESIS
+  // Judged only once the core reset has acted. core_rst_n is a registered
+  // copy, so at the first edge after power-up it and the state hold
+  // whatever the flops started with.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) if (!core_rst_n) checks_armed <= 1'b1;
+  skid_never_overflows: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
+    !park || (|free));
+  waiting_within_depth: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
+    waiting <= WAITING_BITS'(SKID_DEPTH));
+  credit_has_waiting_flit: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
+    {1'b0, waiting_served} <= 4'(waiting) + 4'(match_valid && !match_credited));
+`endif
 
 endmodule
