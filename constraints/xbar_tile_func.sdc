@@ -26,8 +26,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Flits
+# A flit reaches the tile from the top's port through one buffer, and the
+# top times its hold from its register nearest the mean, at the early
+# derate, against the tile's flops at the late one: the two clock paths
+# share nothing that the top could take back, about 50 ps at the fast
+# corner. The tile keeps that much in hand at its flit inputs.
 set_input_delay {*}$outside -max 450 [get_ports in_flit*]
-set_input_delay {*}$outside -min 0 [get_ports in_flit*]
+set_input_delay {*}$outside -min -50 [get_ports in_flit*]
 set_output_delay {*}$outside -max 450 [get_ports out_flit*]
 set_output_delay {*}$outside -min 0 [get_ports out_flit*]
 

@@ -60,6 +60,7 @@ export CTS_ARGS               = -repair_clock_nets \
   $(if $(PNR_CTS_SKEW_OPTION),$(PNR_CTS_SKEW_OPTION) $(TILE_CTS_MAX_SKEW))
 export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TILE_FLOW_DIR)/post_cts.tcl
+export TILE_FLIT_DELAY_CELL   = HB4xp67_ASAP7_75t_R
 export TILE_FUNC_SDC          = $(PROJECT_DIR)/constraints/xbar_tile_func.sdc
 export TILE_SHIFT_SDC         = $(PROJECT_DIR)/constraints/xbar_tile_shift.sdc
 export TILE_CAPTURE_SDC       = $(PROJECT_DIR)/constraints/xbar_tile_capture.sdc

@@ -1,3 +1,20 @@
+# FLIT INPUT DELAYS
+# The flit inputs keep 50 ps of hold in hand for the top (the functional
+# constraints). One slow cell in front of each input's loads gives it, where
+# a hold repair would string three or four small buffers.
+set added 0
+foreach port [get_ports in_flit*] {
+  foreach buffer_pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $buffer_pin] \
+      -filter "direction == output"]] -filter "direction == input"]
+    if { [llength $loads] } {
+      set name flit_delay_[incr added]
+      insert_buffer -buffer_cell $::env(TILE_FLIT_DELAY_CELL) -load_pins $loads -buffer_name $name -net_name $name
+    }
+  }
+}
+puts "Flit input delays: $added"
+
 # FUNCTIONAL TIMING
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints can measure only once the tree stands.
