@@ -132,10 +132,45 @@ foreach inst [$block getInsts] {
 if { ![llength $core_taps] } {
   utl::error FLW 1213 "No core bin taps."
 }
+# A bin's delay buffers, from the load end, then take whichever of the trim
+# cells brings the bin nearest its target, one buffer at a time.
+proc trim { name measure target } {
+  if { !$::apply } {
+    return
+  }
+  set chain [lsort -decreasing -dictionary [lmap inst [$::block getInsts] {
+    expr { [string match ${name}_delay_* [$inst getName]] ? [$inst getName] : [continue] }
+  }]]
+  set before [{*}$measure]
+  set now $before
+  foreach inst_name [lrange $chain 0 1] {
+    set inst [$::block findInst $inst_name]
+    set best [list [expr { abs($now - $target) }] [[$inst getMaster] getName]]
+    set width [[$inst getMaster] getWidth]
+    foreach cell $::env(CLOCK_TRIM_CELLS) {
+      set master [[ord::get_db] findMaster $cell]
+      if { [$master getWidth] > $width } {
+        continue
+      }
+      $inst swapMaster $master
+      estimate_parasitics -placement
+      set error [expr { abs([{*}$measure] - $target) }]
+      if { $error < [lindex $best 0] } {
+        set best [list $error $cell]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    set now [{*}$measure]
+  }
+  puts [format "%s: trimmed from %.1f to %.1f ps against %.1f ps" $name $before $now $target]
+}
+
 set core_pins {}
 foreach tap [lsort $core_taps] {
   set pins [tree_sinks $tap]
   shorten $tap [get_pins $tap/A] [list group_mean $pins] $tiles_mean
+  trim $tap [list group_mean $pins] $tiles_mean
   lappend core_pins {*}$pins
 }
 set core_mean [group_mean $core_pins]

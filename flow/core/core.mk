@@ -120,8 +120,13 @@ CORE_CTS_INPUTS := flow/core/pre_cts.tcl flow/core/clock_bins.tcl flow/core/lega
   $(CORE_SDC_FILES) constraints/xbar_core_impl.sdc flow/core/core.mk
 CORE_CHECK = DB_IN=$(ROOT)/$@ SLOW_LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
   FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl
+# Once a bin's chain is shortened, its last two delay buffers may each take
+# another of these cells, whose delays differ by a few picoseconds; one no
+# wider than the buffer it replaces, since the chains are fixed in place.
+CORE_TRIM_CELLS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 CORE_TUNE = DB_IN=$(ROOT)/$@ DB_OUT=$(ROOT)/$@ FUNC_SDC=$(ROOT)/constraints/xbar_core_func.sdc \
-  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl TOLERANCE=8
+  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl TOLERANCE=8 CLOCK_TRIM_CELLS="$(CORE_TRIM_CELLS)"
 
 .PHONY: core-cts core-grt core-route core-final
 core-cts: $(CORE_RESULTS)/4_cts.odb
@@ -151,6 +156,7 @@ $(CORE_RESULTS)/4_cts.odb: $(CORE_BUILD)/placed.odb $(call content_stamp,xbar_co
 	  FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" IMPL_SDC=$(ROOT)/constraints/xbar_core_impl.sdc \
 	  LOCK_CLOCK_CELLS_TCL=$(ROOT)/flow/core/lock_clock_cells.tcl SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	  DONT_USE_CELLS="$(CORE_DONT_USE)" HOLD_MARGIN=5 HOLD_BUFFER_PCT=5 \
+	  PORT_DELAY_CELL=HB4xp67_ASAP7_75t_R PORT_DELAY_SETUP=150 \
 	  $(call pnr_script,flow/core/repair_hold.tcl) > $(CORE_BUILD)/reports/cts_hold.log
 	for mode in func shift capture; do \
 	  $(CORE_CHECK) SDC=$(ROOT)/constraints/xbar_core_$$mode.sdc SLACK_TABLE=$(ROOT)/$(CORE_BUILD)/reports/slacks_after_$$mode.tcl \

@@ -39,6 +39,52 @@ set_false_path -hold -from [get_ports rst_n]
 
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+
+# PORT LOAD DELAYS
+# The VC head and credit inputs miss hold by up to 57 ps at the fast corner
+# where they reach a register straight from their port buffer: their budget
+# counts from the mean register, and the derates on both clock paths have no
+# common path to take back. Those same buffers also feed the allocation
+# loop, which has no setup to spare, so the repair below could only buffer
+# each net as a whole and gave up at these ends. Each such load gets a delay
+# cell of its own where its setup at the slow corner leaves room for it.
+set delay_cell [get_lib_cells -quiet */$::env(PORT_DELAY_CELL)]
+if { [llength $delay_cell] == 0 } {
+  utl::error FLW 1231 "No cell $::env(PORT_DELAY_CELL)."
+}
+set added 0
+set skipped 0
+foreach port [get_ports {req_* credit_*}] {
+  foreach buffer_pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+    set buffer [get_cells -of_objects $buffer_pin]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] \
+                    -filter "direction == input"] {
+      set hold [get_property $load slack_min]
+      if { $hold eq "INF" || $hold >= $::env(HOLD_MARGIN) } {
+        continue
+      }
+      if { [get_property $load slack_max] < $::env(PORT_DELAY_SETUP) } {
+        incr skipped
+        continue
+      }
+      set name port_hold_[incr added]
+      insert_buffer -buffer_cell [get_name [lindex $delay_cell 0]] -load_pins $load -buffer_name $name -net_name $name
+    }
+  }
+}
+puts "Port load delays: $added inserted, $skipped left to the repair for want of setup"
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+
+# The nets from the pins to their port buffers take no hold buffer: on one
+# tree stage the repair put two on req_dest[200] ahead of its buffer, 32 fF
+# of wire each, which slowed every load of the port and left the request
+# bank at -469.6 ps of setup.
+foreach port [get_ports -quiet {in_flit* req_* credit_* apb_* scan_in*}] {
+  set_dont_touch [get_nets -of_objects $port]
+}
+
 # The cap on hold buffers ends the repair with an error once reached,
 # which leaves the buffers in place and is not a fault here.
 catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT) }
@@ -47,4 +93,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+
 write_db $::env(DB_OUT)

@@ -28,6 +28,16 @@ source $::env(TEST_MODE_TREE_TCL)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_remap -skip_size_down -setup_margin 0
 detailed_placement
+
+# The repair above takes itself back on most tree stages: its own rows
+# reach met, and the layout timed in full once its buffers and moved cells
+# are legal is hundreds of picoseconds worse (RSZ-9930). A round that only
+# sizes cells and swaps their pins and threshold voltages needs no room: on
+# one tree stage it took the top from -462.0 to -112.1 ps after such a
+# take-back.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_remap -skip_size_down -setup_margin 0 -sequence size,swap,vt_swap
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_wns
