@@ -671,7 +671,11 @@ class's turn, decided with that cycle's weights), where it meets the
 arbiters beside the slower class choice. The grant enable is registered once
 for each scheduler.
 
-The tile's port budgets follow from the top's:
+The tile's port budgets follow from the top's. Their minimum delays are
+0, but for the flit inputs, which keep 50 ps of hold in hand: the top times
+their hold from its register nearest the mean at the early derate against
+the tile's flops at the late one, and the two clock paths share nothing
+that could be taken back.
 
 .. list-table::
    :header-rows: 1

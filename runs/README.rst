@@ -209,6 +209,42 @@ decided something.
      - 17,056
      - not run
      - 
+   * - core-place-8 (control port buffers)
+     - 2b8c88b
+     - placement and repair, HB4xp67 flit buffers (flow state not committed)
+     - +22.1
+     - 0
+     - +6.5
+     - 6,960 tracks
+     - not run
+     - 
+   * - tile-signoff-4
+     - 82c1c91
+     - whole sign-off, flit input allowance
+     - +202.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,975.8
+   * - core-place-9 (tenth placement)
+     - 84ac54d
+     - placement and repair
+     - +45.5
+     - 0
+     - +8.9
+     - 4,534 tracks
+     - not run
+     - 
+   * - core-cts-4
+     - 84ac54d
+     - trees, trims, setup and hold repair, global route
+     - -147.7 (trees); -376.0 (global routes)
+     - 
+     - -37.9 (FF, SI pins)
+     - 6,394
+     - not run
+     - 
 
 Records
 -------
@@ -253,3 +289,14 @@ Records
   pipeline and the clock root; the loop leaves placement with +32.1 ps.
 * ``core-cts-3.rst``: the tree stage of the designed clock structure, the
   merged hold repair and the global route.
+* ``core-ir-1.rst``: the top's grid judged before routing with an IR
+  estimate of our own, its drop budget and its cost in tracks.
+* ``core-place-8.rst``: the control port buffers in the centre channel's
+  rows and the APB region at 0.45, with the flit buffers as HB4xp67.
+* ``core-cts-4.rst``: port hold at the fast corner and where its allowance
+  went, the bins' trims, what moves the tree stage's figures, and the tree
+  stage as committed.
+* ``tile-signoff-4.rst``: the tile with its flit input allowance, SIGNOFF
+  PASS, after the checks were made to wait for the core reset.
+* ``core-place-9.rst``: the tenth top placement; the loop leaves placement
+  with +45.5 ps.
