@@ -377,7 +377,7 @@ straps.
 
 .. image:: images/xbar_core_placed.png
    :width: 600
-   :alt: The placed top level, fifth placement
+   :alt: The placed top level, tenth placement
 
 The tiles route their signals on M2 to M5 and keep M6 for their power
 straps, which take 12% of its tracks. Their abstract blocks M1 to M5 and
