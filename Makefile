@@ -38,6 +38,27 @@ test:
 model:
 	model/murphi/run_models.sh
 
+# VIEWS
+# The hand-off views, outside CI, in build/views. The top's come from its
+# final layout (make core-final); where that is missing the target names the
+# files and fails.
+VIEWS := $(BUILD)/views
+CORE_VIEW_FILES := $(CORE_FINAL)/xbar_core.def $(CORE_FINAL)/xbar_core.gds $(CORE_FINAL)/xbar_core.v \
+  $(CORE_FINAL)/xbar_core.spef
+
+.PHONY: views
+views: tile tile-views core-place
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/xbar_tile $(VIEWS)/xbar_core
+	cp $(TILE_VIEWS)/xbar_tile.lef $(TILE_VIEWS)/xbar_tile_pins.txt $(foreach corner,slow typical fast,$(TILE_VIEWS)/xbar_tile_$(corner).lib) \
+	  $(TILE_FINAL)/xbar_tile.v $(TILE_FINAL)/xbar_tile.spef $(TILE_FINAL)/xbar_tile.gds \
+	  $(foreach mode,func shift capture,constraints/xbar_tile_$(mode).sdc) $(VIEWS)/xbar_tile/
+	python3 scripts/write_chain_definitions.py --tile-chains $(BUILD)/xbar_tile/scan_chains.json \
+	  --core-chains $(CORE_BUILD)/scan_chains.json --output $(VIEWS)/scan_chains.txt
+	@missing=; for view in $(CORE_VIEW_FILES); do [ -f $$view ] || missing="$$missing $$view"; done; \
+	  if [ -n "$$missing" ]; then echo "views: FAIL, the top's views need its final layout, missing:$$missing"; exit 1; fi
+	cp $(CORE_VIEW_FILES) $(foreach mode,func shift capture,constraints/xbar_core_$(mode).sdc) $(VIEWS)/xbar_core/
+
 # SIGN-OFF
 # Every level from a clean build, each run whole and one at a time, then the
 # own checks. Outside CI; its failures are the next work.
