@@ -388,7 +388,7 @@ its horizontal loop wiring being in the two long channels. The fourth, with
 M6 open, overflows by 20.4k tracks and misses by 162.4 ps at SS with ideal
 clocks (``runs/core-place-4.rst``). The fifth placement
 (``runs/core-place-5.rst``, commit ff5078d) misses by 21.5 ps at SS with
-ideal clocks, within the milestone's -50 ps: the schedulers apply their
+ideal clocks, inside the -50 ps first allowed at placement: the schedulers apply their
 last match one cycle late so that the accept meets only the match
 registers, each scheduler has its own copy of the grant enable, placed with
 the loop, and the signal nets that span more than 60 um (3,482) are kept to
