@@ -4,7 +4,7 @@ Fourth top placement
 Commit af37678, ``make core-place`` (the placement inside the run of ``make
 core-final``), four threads. This is the fourth well-founded attempt at the
 allocation loop within 12 um channels. It is the best so far and still
-misses the milestone's bound of -50 ps.
+misses the bound of -50 ps then set for placement.
 
 Changes and their reasons
 -------------------------

@@ -4,7 +4,7 @@ Fifth top placement
 Commits b3136b8 (RTL), e8ada57 (router hooks) and ff5078d (flow); ``make
 core-place``, four threads. It gave the same figures as a trial repair of
 the same placed cells before the flow was committed. It is the first
-top placement within the milestone's bound of -50 ps at SS.
+top placement within the bound of -50 ps at SS then set for placement.
 
 Changes and their reasons
 -------------------------
