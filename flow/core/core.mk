@@ -115,7 +115,7 @@ core-place-modes: $(CORE_BUILD)/placed.odb
 # The merged implementation constraints are then compared with each mode's
 # on sampled endpoints, hold is repaired once for all modes with both
 # corners loaded, and each mode is timed again for the record.
-CORE_CTS_INPUTS := flow/core/pre_cts.tcl flow/core/clock_bins.tcl flow/core/legal_sites.tcl flow/core/clock_tune.tcl flow/core/tile_insertion.tcl flow/core/repair_setup.tcl \
+CORE_CTS_INPUTS := flow/core/pre_cts.tcl flow/core/clock_bins.tcl flow/core/legal_sites.tcl flow/core/clock_leaves.tcl flow/core/clock_tune.tcl flow/core/tile_insertion.tcl flow/core/repair_setup.tcl \
   flow/core/check_merged.tcl flow/core/repair_hold.tcl flow/core/lock_clock_cells.tcl flow/core/test_mode_tree.tcl \
   $(CORE_SDC_FILES) constraints/xbar_core_impl.sdc flow/core/core.mk
 CORE_CHECK = DB_IN=$(ROOT)/$@ SLOW_LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
@@ -134,7 +134,7 @@ core-cts: $(CORE_RESULTS)/4_cts.odb
 $(CORE_RESULTS)/4_cts.odb: $(CORE_BUILD)/placed.odb $(call content_stamp,xbar_core-cts,$(CORE_CTS_INPUTS) flow/core/config.mk)
 	cp $(CORE_BUILD)/placed.odb $(CORE_RESULTS)/3_place.odb
 	cp constraints/xbar_core_func.sdc $(CORE_RESULTS)/3_place.sdc
-	$(CORE_FLOW) do-cts
+	$(CORE_FLOW) do-cts POST_CTS_TCL=$(ROOT)/flow/core/clock_leaves.tcl
 	mkdir -p $(CORE_BUILD)/reports
 	$(CORE_TUNE) APPLY=1 LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
 	  $(call pnr_script,flow/core/clock_tune.tcl) > $(CORE_BUILD)/reports/cts_tune_slow.log
