@@ -28,6 +28,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/ir.mk
 include tools/checks.mk
+include tools/eco.mk
 
 # LANDING CHECKS
 test:
@@ -39,25 +40,23 @@ model:
 	model/murphi/run_models.sh
 
 # VIEWS
-# The hand-off views, outside CI, in build/views. The top's come from its
-# final layout (make core-final); where that is missing the target names the
-# files and fails.
+# The hand-off views, outside CI, in build/views: the tile's, the top's from
+# its final layout, and the scan chain definitions.
 VIEWS := $(BUILD)/views
-CORE_VIEW_FILES := $(CORE_FINAL)/xbar_core.def $(CORE_FINAL)/xbar_core.gds $(CORE_FINAL)/xbar_core.v \
-  $(CORE_FINAL)/xbar_core.spef
+CORE_VIEW_FILES := $(CORE_FINAL)/xbar_core.odb $(CORE_FINAL)/xbar_core.def $(CORE_FINAL)/xbar_core.gds \
+  $(CORE_FINAL)/xbar_core.v $(CORE_FINAL)/xbar_core.spef $(CORE_VIEWS)/xbar_core.lef $(CORE_VIEWS)/xbar_core_pins.txt \
+  $(CORE_VIEWS)/xbar_core_slow.lib $(CORE_VIEWS)/xbar_core_fast.lib
 
 .PHONY: views
-views: tile tile-views core-place
+views: tile tile-views core-final core-views
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/xbar_tile $(VIEWS)/xbar_core
 	cp $(TILE_VIEWS)/xbar_tile.lef $(TILE_VIEWS)/xbar_tile_pins.txt $(foreach corner,slow typical fast,$(TILE_VIEWS)/xbar_tile_$(corner).lib) \
 	  $(TILE_FINAL)/xbar_tile.v $(TILE_FINAL)/xbar_tile.spef $(TILE_FINAL)/xbar_tile.gds \
 	  $(foreach mode,func shift capture,constraints/xbar_tile_$(mode).sdc) $(VIEWS)/xbar_tile/
+	cp $(CORE_VIEW_FILES) $(foreach mode,func shift capture,constraints/xbar_core_$(mode).sdc) $(VIEWS)/xbar_core/
 	python3 scripts/write_chain_definitions.py --tile-chains $(BUILD)/xbar_tile/scan_chains.json \
 	  --core-chains $(CORE_BUILD)/scan_chains.json --output $(VIEWS)/scan_chains.txt
-	@missing=; for view in $(CORE_VIEW_FILES); do [ -f $$view ] || missing="$$missing $$view"; done; \
-	  if [ -n "$$missing" ]; then echo "views: FAIL, the top's views need its final layout, missing:$$missing"; exit 1; fi
-	cp $(CORE_VIEW_FILES) $(foreach mode,func shift capture,constraints/xbar_core_$(mode).sdc) $(VIEWS)/xbar_core/
 
 # SIGN-OFF
 # Every level from a clean build, each run whole and one at a time, then the

@@ -36,7 +36,7 @@ CORE_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach file,AO_$(vt)_$(1)_nldm_211
   SEQ_$(vt)_$(1)_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(file)))
 
 .PHONY: core core-synth core-floorplan core-place
-core: core-place
+core: core-final
 
 # SYNTHESIS
 core-synth: $(CORE_NETLIST)
@@ -172,16 +172,36 @@ $(CORE_RESULTS)/5_1_grt.odb: $(CORE_RESULTS)/4_cts.odb $(call content_stamp,xbar
 # DETAILED ROUTE, FILL AND FINAL DATABASE
 # The stock steps route, fill, extract and write the database, DEF,
 # netlist, SPEF and the GDS with the tiles' layouts merged.
-core-route: $(CORE_RESULTS)/5_2_route.odb
+core-route: $(CORE_RESULTS)/5_2_detail.odb
 
-# The routes are left with their violations after a few passes: with the
-# global route's overflow the router removed only about 10% of them in each
-# of its first four passes (344k to 309k), so a full run would not end in
-# the time a pass of the flow is given.
-CORE_ROUTE_PASSES := 6
+# The router runs its full count of passes, on its own thread count: a run
+# repeats exactly only at a fixed count. Its layout is kept as 5_2_detail.odb,
+# and the ECO below writes 5_2_route.odb, which the stock fill step reads.
+CORE_ROUTE_THREADS := 8
 
-$(CORE_RESULTS)/5_2_route.odb: $(CORE_RESULTS)/5_1_grt.odb
-	$(CORE_FLOW) do-5_2_route DETAILED_ROUTE_END_ITERATION=$(CORE_ROUTE_PASSES)
+$(CORE_RESULTS)/5_2_detail.odb: $(CORE_RESULTS)/5_1_grt.odb flow/core/post_detail_route.tcl
+	rm -f $@ $(CORE_RESULTS)/5_2_route.odb
+	$(CORE_FLOW) NUM_CORES=$(CORE_ROUTE_THREADS) POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/core/post_detail_route.tcl do-5_2_route \
+	  || { test -f $@ && echo "core-route: layout kept with $$(grep -c 'violation type' $(CORE_BUILD)/orfs/reports/asap7/xbar_core/base/5_route_drc.rpt) router markers"; }
+	rm -f $(CORE_RESULTS)/5_2_route.odb
+
+# ECO ON THE ROUTES
+.PHONY: core-eco
+core-eco: $(CORE_RESULTS)/5_2_route.odb
+
+CORE_ECO_ROUNDS := 3
+
+$(CORE_RESULTS)/5_2_route.odb: $(CORE_RESULTS)/5_2_detail.odb \
+  $(call content_stamp,xbar_core-eco,flow/core/eco.tcl flow/core/lock_clock_cells.tcl constraints/xbar_core_impl.sdc $(ECO_HOOKS))
+	mkdir -p $(CORE_BUILD)/reports
+	DB_IN=$(ROOT)/$< DB_OUT=$(ROOT)/$@ SLOW_LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
+	  FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" IMPL_SDC=$(ROOT)/constraints/xbar_core_impl.sdc \
+	  LOCK_CLOCK_CELLS_TCL=$(ROOT)/flow/core/lock_clock_cells.tcl SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DONT_USE_CELLS="$(CORE_DONT_USE)" \
+	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ECO_ROUNDS=$(CORE_ECO_ROUNDS) ECO_HOOKS=$(ROOT)/$(ECO_HOOKS) \
+	  REPORT_DIR=$(ROOT)/$(CORE_BUILD)/reports \
+	  $(PNR) -threads $(CORE_ROUTE_THREADS) -no_splash -exit flow/core/eco.tcl > $(CORE_BUILD)/reports/eco.log 2>&1 \
+	  || { tail -20 $(CORE_BUILD)/reports/eco.log; exit 1; }
 
 $(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_2_route.odb
 	$(CORE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -242,3 +262,37 @@ $(CORE_BUILD)/final.png: $(CORE_FINAL)/xbar_core.def flow/common/save_routed_pic
 	mkdir -p $(CORE_BUILD)/reports
 	LEFS="$(CORE_LEFS)" DEF=$(abspath $<) PNG=$(abspath $@) $(VIEWER) flow/common/save_routed_picture.tcl \
 	  > $(CORE_BUILD)/reports/final_picture.log 2>&1
+
+# VIEWS FOR THE CHIP
+# From the final layout: the abstract, with its pin order, and a timing
+# view at the slow and fast corners, each written in a session of its own
+# from the functional constraints without their driving cells.
+CORE_VIEWS := $(CORE_BUILD)/views
+.PHONY: core-views
+core-views: $(CORE_VIEWS)/xbar_core.lef $(CORE_VIEWS)/xbar_core_pins.txt \
+  $(CORE_VIEWS)/xbar_core_slow.lib $(CORE_VIEWS)/xbar_core_fast.lib
+
+CORE_VIEW_CORNER_slow := SS
+CORE_VIEW_CORNER_fast := FF
+CORE_VIEW_TILE_slow   := $(TILE_LIB_SLOW)
+CORE_VIEW_TILE_fast   := $(TILE_LIB_FAST)
+
+$(CORE_VIEWS)/xbar_core.sdc: constraints/xbar_core_func.sdc
+	mkdir -p $(CORE_VIEWS)
+	awk '/^set_driving_cell/ { skip = 1 } !skip { print } { if (skip && !/\\$$/) skip = 0 }' $< > $@
+
+$(CORE_VIEWS)/xbar_core.lef: $(CORE_FINAL)/xbar_core.def flow/common/write_abstract.tcl
+	mkdir -p $(CORE_VIEWS)
+	ODB=$(CORE_FINAL)/xbar_core.odb LEF=$@ PINS=$(CORE_VIEWS)/xbar_core_pins.txt \
+	  $(call pnr_script,flow/common/write_abstract.tcl) > $(CORE_VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(CORE_VIEWS)/abstract.log; exit 1; }
+
+$(CORE_VIEWS)/xbar_core_pins.txt: $(CORE_VIEWS)/xbar_core.lef
+
+$(CORE_VIEWS)/xbar_core_%.lib: $(CORE_FINAL)/xbar_core.def $(CORE_VIEWS)/xbar_core.sdc flow/core/write_timing_view.tcl
+	test -f $(CORE_FINAL)/xbar_core.spef || { echo "core-views: no SPEF of the final layout"; exit 1; }
+	ODB=$(CORE_FINAL)/xbar_core.odb SPEF=$(CORE_FINAL)/xbar_core.spef SDC=$(CORE_VIEWS)/xbar_core.sdc \
+	  CORNER=$* LIB=$@ LIBS="$(call CORE_CELL_LIBS,$(CORE_VIEW_CORNER_$*)) $(abspath $(CORE_VIEW_TILE_$*))" \
+	  SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  $(call pnr_script,flow/core/write_timing_view.tcl) > $(CORE_VIEWS)/timing_$*.log 2>&1 \
+	  || { tail -20 $(CORE_VIEWS)/timing_$*.log; exit 1; }

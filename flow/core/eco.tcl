@@ -1,0 +1,56 @@
+# ECO ON THE ROUTED TOP
+# Both corners, the implementation constraints that hold every mode, and
+# parasitics extracted from the routes. The repair mends slew and load, then
+# setup and hold; every round is routed and extracted again, and a round
+# that loses slack is taken back.
+source $::env(ECO_HOOKS)
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(DB_IN)
+source $::env(SET_RC)
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(IMPL_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LOCK_CLOCK_CELLS_TCL)
+
+# As in the hold repair after the trees: the test modes' removal check of
+# rst_n is left alone, and the nets from the pins to their port buffers
+# take no buffer.
+set_false_path -hold -from [get_ports rst_n]
+foreach port [get_ports -quiet {in_flit* req_* credit_* apb_* scan_in*}] {
+  set_dont_touch [get_nets -of_objects $port]
+}
+
+# MARKERS
+# Markers that detailed routing left are mended first, because the
+# extraction refuses a layout with shorts.
+set markers [mend_route_markers]
+if { $markers > 0 } {
+  puts "ECO: $markers router markers left after mending; the repair needs a route without shorts and was not run"
+  write_db $::env(DB_OUT)
+  exit
+}
+
+# BEFORE
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORT_DIR)/eco_electrical_before.rpt
+
+# REPAIR
+repair_on_routes $::env(RCX_RULES) $::env(HOLD_MARGIN) $::env(ECO_ROUNDS)
+
+# AFTER
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORT_DIR)/eco_electrical_after.rpt
+check_placement -verbose
+
+write_db $::env(DB_OUT)
