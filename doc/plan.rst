@@ -435,7 +435,12 @@ leaves its sites free. Its parts are:
   only the leaf trees below these taps (``-clk_nets``). The allocation
   loop's registers share every stage down to their hubs, and each bin's
   tree is short, which keeps both the skew and the unshared part of the
-  clock paths, where OCV is charged, small.
+  clock paths, where OCV is charged, small. The legaliser keeps cells that
+  are not members of a region out of it, so each buffer of the leaf trees
+  is made a member of the region at the middle of its loads and placed
+  there (``flow/core/clock_leaves.tcl``); before that, leaf buffers stood
+  up to 124 um from their registers and 625 clock pins exceeded 60 ps of
+  slew at TT (``runs/core-route-3.rst``).
 * Tap delays. The tiles' flops clock at their pin's arrival plus the
   insertion delay of their own tree (about 230 ps at SS and 120 ps at FF,
   from the tile's timing views). Once the leaf trees stand,

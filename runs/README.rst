@@ -245,6 +245,24 @@ decided something.
      - 6,394
      - not run
      - 
+   * - core-route-3, attempt 1
+     - 84ac54d, repair on global routes dropped
+     - detailed route
+     - -376.0 (global routes)
+     - 
+     - 
+     - 6,394
+     - 11,382 markers
+     - 
+   * - core-route-3, attempt 4
+     - 9cba881
+     - trees, global and detailed route
+     - -229.3 (trees); -311.3 (global routes)
+     - 
+     - -34.0 (FF, SI pins)
+     - 4,965
+     - 33,835 markers
+     - 
 
 Records
 -------
@@ -300,3 +318,6 @@ Records
   PASS, after the checks were made to wait for the core reset.
 * ``core-place-9.rst``: the tenth top placement; the loop leaves placement
   with +45.5 ps.
+* ``core-route-3.rst``: four detailed routes of the tenth placement, none
+  without markers, why the channels near the centre do not route, and the
+  tree buffers placed at their loads.
