@@ -8,47 +8,55 @@ interface specification.
 Views
 -----
 
+``make views`` builds the final tile and top and copies their views to
+``build/views``. None of them is committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 30 22 48
 
    * - View
      - Made by
-     - Where
+     - Files, corners
    * - Tile abstract and pin order
      - ``make tile-views``
-     - ``build/xbar_tile/views/xbar_tile.lef``, ``xbar_tile_pins.txt``
-   * - Tile timing views, SS and FF
+     - ``xbar_tile.lef`` (M6 open between its supply straps),
+       ``xbar_tile_pins.txt``
+   * - Tile timing views
      - ``make tile-views``
-     - ``build/xbar_tile/views/xbar_tile_slow.lib``, ``xbar_tile_fast.lib``
-   * - Tile GDS, DEF, netlist
+     - ``xbar_tile_slow.lib``, ``xbar_tile_typical.lib``,
+       ``xbar_tile_fast.lib`` (SS, TT, FF)
+   * - Tile GDS, netlist with scan, SPEF, SDC of each mode
      - ``make tile-final``
-     - ``build/xbar_tile/final/``
-   * - Tile scan chains
-     - ``make tile-place``
-     - ``build/xbar_tile/scan_chains.json``
-   * - Tile IR maps at full load
-     - ``scripts/ir_map.py`` on the sign-off's ir tables
-     - ``doc/images/xbar_tile_ir_vdd.png``, ``xbar_tile_ir_vss.png``
-   * - Tile IR maps in a shift window
-     - ``make tile-shift-ir``
-     - ``doc/images/xbar_tile_shift_ir_*.png``
-   * - Top database, GDS with the tiles merged, DEF, netlist
+     - ``xbar_tile.gds``, ``xbar_tile.v``, ``xbar_tile.spef``,
+       ``xbar_tile_{func,shift,capture}.sdc``
+   * - Top database, GDS with the tiles merged, DEF, netlist, SPEF
      - ``make core-final``
-     - ``build/xbar_core/final/``; routed with 246,777 router markers, not
-       a layout to hand over (``runs/core-route-1.rst``)
-   * - Top scan chains and shift clocks
-     - ``make core-place``; the shift constraints
-     - ``build/xbar_core/scan_chains.json``,
-       ``constraints/xbar_core_shift.sdc``; checked by ``make
-       core-scan-shift`` on the final netlists
-   * - Top SPEF, Liberty, LEF
-     - not built: extraction refuses the top's shorts
-     - 
+     - ``xbar_core.odb``, ``xbar_core.gds``, ``xbar_core.def``,
+       ``xbar_core.v``, ``xbar_core.spef``
+   * - Top abstract and pin order
+     - ``make core-views``
+     - ``xbar_core.lef``, ``xbar_core_pins.txt``
+   * - Top timing views
+     - ``make core-views``
+     - ``xbar_core_slow.lib``, ``xbar_core_fast.lib`` (SS, FF)
+   * - Top SDC of each mode
+     - committed
+     - ``constraints/xbar_core_{func,shift,capture}.sdc``
+   * - Scan chains and shift clocks
+     - ``make views``
+     - ``scan_chains.txt``: every chain's ports, partition, phase, length
+       and flop order
+   * - IR maps at full load and in the shift windows
+     - ``make tile-ir-maps``, ``make tile-shift-ir``, ``make core-shift-ir``
+     - ``doc/images/xbar_*_ir_*.png``
 
-The tile's Liberty views were each written in a session with one corner
-loaded, from the functional constraints without driving cells, so the fast
-view carries the fast clock-to-output.
+Every timing view was written in a session with one corner loaded, from the
+functional constraints without driving cells, so the fast view carries the
+fast clock-to-output. The top's views come from a layout that still has
+router markers and a SPEF from the stand-in extraction
+(``runs/core-route-3.rst``): they give the pins, their layers and the
+arcs, and their delays are estimates until the top routes clean.
 
 Placement at the chip level
 ---------------------------
@@ -61,6 +69,10 @@ Placement at the chip level
   ports 0 to 7 lie on the north edge near the centre, and those of ports 8 to
   15 on the south edge. Clocks, resets, APB, scan and ``test_mode`` enter on
   the west edge.
+* Each edge carries 4,248 flit pins on M3 and 4,248 on M5, in the tile's
+  pin order, about 0.072 um apart along the edge. The 300 pins of the west
+  edge are on M4. ``xbar_core_pins.txt`` lists every pin with its edge,
+  order, layer and centre.
 * Signals use M1 to M7. M8 and M9 carry power only, and the core's M9 straps
   take the bumps at a 50 um pitch.
 
@@ -94,3 +106,29 @@ Port timing
 Budgets outside the core, from the core's limits: flits 400 ps, VC heads and
 grants 450 ps, credits 500 ps, APB 5 ns, scan 4 ns. Inputs are driven by a
 ``BUFx2`` and outputs see 5 fF (flits), 8 fF (grants) or 10 fF (APB, scan).
+
+Power
+-----
+
+* Bumps at a 50 um pitch cover the strip, VDD and VSS alternating, on 16 um
+  pads over the M9 straps. The top's grid has M7 straps, which also join
+  each tile's M6 power pins, a mesh on M8 and M9, and in the channels M1
+  and M2 rails, M5 straps at 2.7 um and M6 straps near the channel edges.
+* The drop limit of 3% at 1.25 times full load is shared as 0.6% inside a
+  tile and 2.4% from the bumps to the tile pins, checked as 0.48% and
+  1.92% at full load. The top's 1.92% is budgeted as 0.55% from a bump to
+  M7 and 0.7% from M7 to the cells, with the rest in reserve
+  (``doc/plan.rst``, Drop budget). The analysis takes the bumps as ideal
+  sources, so the package and the chip's bump network are not in it.
+* Each 2.5 ns shift window is held to the same shares, charged with its
+  phase's switching.
+
+Status
+------
+
+The tile is signed off. The top is not: it does not route without markers,
+and its timing, clock, electrical and IR figures come from the tree stage
+or from an older routed top. ``signoff/pending`` lists every open item with
+its figure, and the README's table names the run behind each result. Treat
+every figure of the top as an estimate until it signs off.
+
