@@ -69,8 +69,9 @@ Placement at the chip level
   ports 0 to 7 lie on the north edge near the centre, and those of ports 8 to
   15 on the south edge. Clocks, resets, APB, scan and ``test_mode`` enter on
   the west edge.
-* Each edge carries 4,248 flit pins on M3 and 4,248 on M5, in the tile's
-  pin order, about 0.072 um apart along the edge. The 300 pins of the west
+* The north and south edges carry 8,496 pins each (the flits and the
+  control pins of their ports), half on M3 and half on M5, the flits in the
+  tile's pin order. The 300 pins of the west
   edge are on M4. ``xbar_core_pins.txt`` lists every pin with its edge,
   order, layer and centre.
 * Signals use M1 to M7. M8 and M9 carry power only, and the core's M9 straps
