@@ -172,3 +172,45 @@ tracks, so single routes do not rank small changes.
 
 ``doc/images/xbar_core_final.png`` now shows the fourth route's layout
 (``make core-picture``), markers and all.
+
+Scan input delays
+-----------------
+
+On the tree stage of 9cba881, 118 SI pins still missed hold at FF, by up to
+34.0 ps. Each was a chain passing from one clock bin to another: on the
+worst, ``u_credit_south.credit_stop[28]`` (bin ``south0_1``, clock at
+415.0 ps early) into the SI pin of ``u_credit_south.count[104]`` (bin
+``channel0_1``, 503.7 ps late). The two clock paths part at the core arm,
+and only 34.6 ps of pessimism is taken back. The hold repair had spent its
+cap of 5% on the request banks and left them. The hold step now gives every
+SI pin short of hold, where its setup allows, a delay cell of its own at
+its register and in its region, before the general repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Tree stage
+     - 9cba881
+     - with scan input delays
+   * - SI pins, hold at FF, every mode
+     - -34.0 ps
+     - +3.7 ps (255 delay cells)
+   * - Func setup at SS: worst, loop
+     - -229.3, -26.4 ps
+     - -230.3, -24.4 ps
+   * - Func hold at FF, other registers
+     - -25.6 ps
+     - -25.0 ps
+   * - Shift hold at FF: scan ports, other registers, flit inputs
+     - -40.6, -37.5, -7.1 ps
+     - -40.5, -36.7, -6.9 ps
+   * - Hold buffers of the general repair
+     - 3,132
+     - 3,109
+   * - Overflow after the trees, setup on the global routes
+     - 4,965 tracks, -311.3 ps
+     - 3,584 tracks, -347.4 ps
+
+Not routed in detail: the scan input delays came after the four routes.
+

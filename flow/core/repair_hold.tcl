@@ -73,6 +73,32 @@ foreach port [get_ports {req_* credit_*}] {
   }
 }
 puts "Port load delays: $added inserted, $skipped left to the repair for want of setup"
+
+# SCAN INPUT DELAYS
+# A chain that passes from one clock bin to another misses hold at the SI
+# pin at the fast corner: the two bins' clock paths part at the core arm,
+# about 260 ps before the registers, and the early and late derates on them
+# are not taken back. On the tree stage of 9cba881, 118 SI pins missed by up
+# to 34 ps after the repair, which had spent its cap on the request banks.
+# Each such pin gets a delay cell of its own, at the pin and in its
+# register's region, where its setup leaves room.
+set scan_added 0
+foreach pin [get_pins -hierarchical */SI] {
+  set hold [get_property $pin slack_min]
+  if { $hold eq "INF" || $hold >= $::env(HOLD_MARGIN) || [get_property $pin slack_max] < $::env(PORT_DELAY_SETUP) } {
+    continue
+  }
+  set name scan_hold_[incr scan_added]
+  set delay [insert_buffer -buffer_cell [get_name [lindex $delay_cell 0]] -load_pins $pin -buffer_name $name -net_name $name]
+  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set delay_inst [sta::sta_to_db_inst $delay]
+  $delay_inst setLocation {*}[$register getLocation]
+  $delay_inst setPlacementStatus PLACED
+  if { [$register getGroup] ne "NULL" } {
+    [$register getGroup] addInst $delay_inst
+  }
+}
+puts "Scan input delays: $scan_added inserted"
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
