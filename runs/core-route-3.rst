@@ -214,3 +214,31 @@ its register and in its region, before the general repair.
 
 Not routed in detail: the scan input delays came after the four routes.
 
+Delay cells that broke setup
+----------------------------
+
+After the hold repair, the hold step now takes out every port or scan delay
+cell whose output misses setup at SS, because legalisation can set such a
+weak cell away from its load after its setup was checked. On the tree stage
+with the scan input delays it took out 7 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Tree stage
+     - scan input delays (a86802b)
+     - delay cells that broke setup taken out
+   * - Func setup at SS: worst, loop
+     - -230.3, -24.4 ps
+     - -50.8, -24.4 ps
+   * - Func hold at FF: other registers, SI pins
+     - -25.0, +3.7 ps
+     - -25.0, +3.7 ps
+   * - Overflow after the trees, setup on the global routes
+     - 3,584 tracks, -347.4 ps
+     - 4,764 tracks, -307.3 ps
+
+The overflow after the trees moves by about 1,000 tracks between tree stages
+that differ by a few cells, so it is read as a range, not ranked.
+

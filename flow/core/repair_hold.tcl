@@ -120,4 +120,26 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
+# DELAYS THAT BROKE SETUP
+# A delay cell is weak, and where legalisation set it away from its load
+# its wire cost more setup than was checked before it went in (one took a
+# VC head path to -229.3 ps). Such cells come out again: setup comes before
+# hold here.
+set broken {}
+foreach cell [get_cells -quiet {port_hold_* scan_hold_*}] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if { [get_property $output slack_max] < 0 } {
+    lappend broken [get_name $cell]
+  }
+}
+puts "Delay cells taken out for setup: [llength $broken]"
+if { [llength $broken] > 0 } {
+  remove_buffers {*}$broken
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+}
+
 write_db $::env(DB_OUT)
