@@ -263,6 +263,15 @@ decided something.
      - 4,965
      - 33,835 markers
      - 
+   * - core-route-3, attempt 5
+     - 8e0ebe6
+     - trees, global and detailed route
+     - -50.8 (trees); -307.3 (global routes)
+     - 
+     - -25.0 (FF, request banks)
+     - 4,764
+     - 31,974 markers
+     - 
 
 Records
 -------
@@ -318,6 +327,6 @@ Records
   PASS, after the checks were made to wait for the core reset.
 * ``core-place-9.rst``: the tenth top placement; the loop leaves placement
   with +45.5 ps.
-* ``core-route-3.rst``: four detailed routes of the tenth placement, none
+* ``core-route-3.rst``: five detailed routes of the tenth placement, none
   without markers, why the channels near the centre do not route, and the
   tree buffers placed at their loads.

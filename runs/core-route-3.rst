@@ -63,6 +63,12 @@ the total of its congestion table instead (9,108 and 6,978 tracks).
      - -311.3 ps
      - 33,835 after 10 rounds
      - yes (trees)
+   * - 5. As 4, with the scan input delays and the delay cells that broke
+       setup taken out (8e0ebe6)
+     - 4,764 tracks
+     - -307.3 ps
+     - 31,974 after 10 rounds, 6 min
+     - yes (hold step)
 
 The router ends each run itself when the count falls too slowly; on the
 first: "the count falls too slowly to reach 0 (12983 to 12473 in 16
@@ -212,7 +218,7 @@ its register and in its region, before the general repair.
      - 4,965 tracks, -311.3 ps
      - 3,584 tracks, -347.4 ps
 
-Not routed in detail: the scan input delays came after the four routes.
+The fifth route in the table above has them.
 
 Delay cells that broke setup
 ----------------------------
