@@ -248,3 +248,8 @@ with the scan input delays it took out 7 cells:
 The overflow after the trees moves by about 1,000 tracks between tree stages
 that differ by a few cells, so it is read as a range, not ranked.
 
+``make core-clock-report`` on the tree stage of 8e0ebe6 passes as on 9cba881:
+port registers 12.4/11.1 ps at SS and 35.1/5.6 ps at FF, phase spreads
+21.0/1.8/1.3/1.8 ps at SS and 36.8/10.5/9.9/10.5 ps at FF, no clock pin
+over 60 ps at TT (worst 36.6 ps).
+
