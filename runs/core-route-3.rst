@@ -176,7 +176,7 @@ second draw of any attempt; the router's outcome moved from 11,382 to 33,835
 markers between attempts 1 and 4, whose global routes differ by 1,429
 tracks, so single routes do not rank small changes.
 
-``doc/images/xbar_core_final.png`` now shows the fourth route's layout
+``doc/images/xbar_core_final.png`` now shows the fifth route's layout
 (``make core-picture``), markers and all.
 
 Scan input delays
