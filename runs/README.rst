@@ -330,3 +330,5 @@ Records
 * ``core-route-3.rst``: five detailed routes of the tenth placement, none
   without markers, why the channels near the centre do not route, and the
   tree buffers placed at their loads.
+* ``views-1.rst``: ``make views`` from a clean checkout, with the top's
+  views from a layout that still has router markers.

@@ -253,3 +253,5 @@ port registers 12.4/11.1 ps at SS and 35.1/5.6 ps at FF, phase spreads
 21.0/1.8/1.3/1.8 ps at SS and 36.8/10.5/9.9/10.5 ps at FF, no clock pin
 over 60 ps at TT (worst 36.6 ps).
 
+The fifth route's layout went through the same final steps and views
+(stand-in SPEF again); these are the views that ``make views`` copies.
