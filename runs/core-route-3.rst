@@ -255,3 +255,16 @@ over 60 ps at TT (worst 36.6 ps).
 
 The fifth route's layout went through the same final steps and views
 (stand-in SPEF again); these are the views that ``make views`` copies.
+
+Constraint checks on the fourth route
+-------------------------------------
+
+``signoff run signoff/xbar_core.toml --only sdc,exceptions,constrained -j 4``
+was started on the fourth route's layout (judged where the revised limits
+time ``rst_n`` in the test modes at the ``test_clk`` pin). It gave no
+verdict: the constraint audits at SS of the functional mode (1 h 42 min)
+and of shift (about 2 h 50 min) ran to their end, the capture audit was
+still running after 1 h 20 min, and the run was stopped by hand at
+3 h 12 min, before the session ended. The three items stay open. The next
+such run needs its own machine time of four hours or more.
+
