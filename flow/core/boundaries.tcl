@@ -282,7 +282,9 @@ foreach group [lrange $group_order 0 end-1] {
 dict set group_sizes other [expr { [llength [signal_nets]] - [dict size $group_of] }]
 
 # LOOP REGION
-# The region of the group that holds most of the allocator's cells.
+# The region of the group that holds most of the allocator's cells, or the
+# boxes that the loop region left when it was released after global
+# placement.
 set loop_group NULL
 set most 0
 foreach group [$block getGroups] {
@@ -297,15 +299,23 @@ foreach group [$block getGroups] {
     set loop_group $group
   }
 }
-if { $loop_group == "NULL" || [$loop_group getRegion] == "NULL" } {
-  utl::error FLW 1002 "No group with a region holds the allocator's cells."
-}
-set loop_region [$loop_group getRegion]
 set loop_boxes {}
-foreach box [$loop_region getBoundaries] {
-  lappend loop_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+if { $loop_group != "NULL" && [$loop_group getRegion] != "NULL" } {
+  set loop_name [[$loop_group getRegion] getName]
+  foreach box [[$loop_group getRegion] getBoundaries] {
+    lappend loop_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set loop_source "region of group [$loop_group getName], which holds $most u_allocator cells"
+} else {
+  set property [odb::dbStringProperty_find $block region_boxes:loop]
+  if { $property == "NULL" } {
+    utl::error FLW 1002 "No group with a region holds the allocator's cells, and no loop region was released."
+  }
+  set loop_name loop
+  set loop_boxes [$property getValue]
+  set loop_source "released after global placement"
 }
-puts "Loop region [$loop_region getName]: group [$loop_group getName] with $most allocator cells, [llength $loop_boxes] boxes"
+puts "Loop region $loop_name: [llength $loop_boxes] boxes, $loop_source"
 
 proc subtract { intervals low high } {
   set left {}
@@ -629,7 +639,7 @@ foreach net [signal_nets] {
 set columns {flits ports command vc_heads requests grants scan reset clocks other}
 set lines {}
 lappend lines "Boundary use on [file tail $::env(DB)]: nets crossing each boundary against its free tracks, limit $limit_pct%"
-lappend lines "Loop region: [$loop_region getName] (region of group [$loop_group getName], which holds $most u_allocator cells)"
+lappend lines "Loop region: $loop_name ($loop_source)"
 lappend lines "Signal nets by group: [join [lmap column $columns { format "%s %d" $column [dict get $group_sizes $column] }] {, }]"
 lappend lines "Tracks: [join $routing_names { }], those across the boundary only; blocked by power straps and vias, tile obstructions and power pins, routing obstructions"
 lappend lines ""

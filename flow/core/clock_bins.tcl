@@ -1,3 +1,23 @@
+# Boxes of a region in database units, from the region while it stands and
+# from the block property that flow/core/release_regions.tcl leaves after
+# global placement.
+proc region_boxes { name } {
+  set block [ord::get_db_block]
+  set region [$block findRegion $name]
+  if { $region != "NULL" } {
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+  }
+  set property [odb::dbStringProperty_find $block region_boxes:$name]
+  if { $property == "NULL" } {
+    utl::error FLW 1221 "No $name region."
+  }
+  return [$property getValue]
+}
+
 # CORE CLOCK BINS
 # The top's clk registers sit in the channels from the APB region to the
 # east end of the loop region. One tree from a single tap over that span
@@ -17,13 +37,10 @@ proc core_bins {} {
   set x0 ""
   set x1 ""
   foreach name {apb loop} {
-    set region [$block findRegion $name]
-    if { $region == "NULL" } {
-      utl::error FLW 1221 "No $name region."
-    }
-    foreach box [$region getBoundaries] {
-      set x0 [expr { $x0 eq "" ? [$box xMin] : min($x0, [$box xMin]) }]
-      set x1 [expr { $x1 eq "" ? [$box xMax] : max($x1, [$box xMax]) }]
+    foreach box [region_boxes $name] {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      set x0 [expr { $x0 eq "" ? $box_x0 : min($x0, $box_x0) }]
+      set x1 [expr { $x1 eq "" ? $box_x1 : max($x1, $box_x1) }]
     }
   }
   set tiles {}

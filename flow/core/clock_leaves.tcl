@@ -1,12 +1,11 @@
 # TREE BUFFERS AT THEIR LOADS
-# The legaliser keeps a cell out of a region unless the cell is a member of
-# it. The tree builder's buffers belong to no region, so on the tree stage
-# of the tenth placement every one of them stood outside the regions, most
-# in the port buffer rows at the die's edges, up to 124 um from the
-# registers of the vertical channels, and 625 register clock pins were
-# over 60 ps of slew at TT. Each buffer joins the region that holds the
-# middle of its loads and is placed there. The leaves go first, so that
-# each buffer above them follows its moved loads.
+# The tree builder sets its buffers at the middle of its clusters before
+# they are legal, and on the tenth placement, with the regions still
+# standing, the legaliser moved every one out of them, leaf buffers up to
+# 124 um from their registers (625 register clock pins over 60 ps of slew
+# at TT). Each buffer is placed again at the middle of its loads before one
+# legalisation, the leaves first, so that each buffer above them follows its
+# moved loads.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -31,17 +30,6 @@ proc load_middle { inst } {
     lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
   }
   return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
-}
-
-proc region_at { x y } {
-  foreach region [[ord::get_db_block] getRegions] {
-    foreach box [$region getBoundaries] {
-      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
-        return $region
-      }
-    }
-  }
-  return NULL
 }
 
 # Levels above the registers
@@ -81,20 +69,10 @@ while { [llength $pending] } {
   set pending $waiting
 }
 
-set joined {}
 set order [lsort -integer -stride 2 -index 1 $level]
 foreach {name height} $order {
   set inst [dict get $buffers $name]
   lassign [load_middle $inst] x y
-  set region [region_at $x $y]
-  if { $region ne "NULL" && [$inst getGroup] eq "NULL" } {
-    set groups [$region getGroups]
-    if { [llength $groups] != 1 } {
-      utl::error FLW 1242 "Region [$region getName] has [llength $groups] groups, not one."
-    }
-    [lindex $groups 0] addInst $inst
-    dict incr joined [$region getName]
-  }
   set master [$inst getMaster]
   $inst setPlacementStatus PLACED
   $inst setLocation [expr { int($x - [$master getWidth] / 2.0) }] [expr { int($y - [$master getHeight] / 2.0) }]
@@ -114,5 +92,5 @@ foreach {name height} $order {
     set far_name $name
   }
 }
-puts [format "Clock leaves: %d tree buffers placed at their loads, joined %s; farthest %s, %.1f um from its loads" \
-  [dict size $buffers] $joined $far_name $farthest]
+puts [format "Clock leaves: %d tree buffers placed at their loads; farthest %s, %.1f um from its loads" \
+  [dict size $buffers] $far_name $farthest]

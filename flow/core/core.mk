@@ -27,7 +27,7 @@ CORE_FLOORPLAN_INPUTS := flow/core/config.mk flow/core/geometry.tcl flow/core/fl
 CORE_TILE_VIEWS := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 CORE_PLACE_INPUTS := flow/core/regions.tcl flow/core/pre_global_place.tcl flow/core/port_buffers.tcl flow/core/clock_cells.tcl \
   flow/core/clock_structure.tcl flow/core/clock_bins.tcl flow/core/legal_sites.tcl flow/core/stitch.tcl flow/common/scan_stitch.tcl \
-  flow/core/repair.tcl flow/core/long_nets.tcl $(PNR_HOOKS)
+  flow/core/release_regions.tcl flow/core/repair.tcl flow/core/long_nets.tcl $(PNR_HOOKS)
 # The platform's barred cells and the flops without a scan twin. Scan flops
 # stay free, so that repair can size them.
 CORE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*

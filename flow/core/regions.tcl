@@ -237,8 +237,8 @@ set wanted [expr { $loop_area / $::env(LOOP_DENSITY) }]
 set half_length [expr { max(0.0, ($wanted - $channel_area) / (2.0 * $band)) / 2 }]
 set loop_x0 [expr { min([$tile2 xMax], int(($centre_x - $half_length) / $site_width) * $site_width) }]
 set loop_x1 [expr { max([$tile5 xMin], int(($centre_x + $half_length + $site_width - 1) / $site_width) * $site_width) }]
-# The regions hold their members in and let other cells in, so that repair
-# can put its buffers and resized cells where the wires need them.
+# The regions hold their members during global placement only, and are
+# released after it (flow/core/release_regions.tcl).
 set region [odb::dbRegion_create $block loop]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $loop_x0 $north_y0 $loop_x1 $north_y1

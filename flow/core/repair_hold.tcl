@@ -80,8 +80,8 @@ puts "Port load delays: $added inserted, $skipped left to the repair for want of
 # about 260 ps before the registers, and the early and late derates on them
 # are not taken back. On the tree stage of 9cba881, 118 SI pins missed by up
 # to 34 ps after the repair, which had spent its cap on the request banks.
-# Each such pin gets a delay cell of its own, at the pin and in its
-# register's region, where its setup leaves room.
+# Each such pin gets a delay cell of its own, at the pin, where its setup
+# leaves room.
 set scan_added 0
 foreach pin [get_pins -hierarchical */SI] {
   set hold [get_property $pin slack_min]
@@ -94,9 +94,6 @@ foreach pin [get_pins -hierarchical */SI] {
   set delay_inst [sta::sta_to_db_inst $delay]
   $delay_inst setLocation {*}[$register getLocation]
   $delay_inst setPlacementStatus PLACED
-  if { [$register getGroup] ne "NULL" } {
-    [$register getGroup] addInst $delay_inst
-  }
 }
 puts "Scan input delays: $scan_added inserted"
 estimate_parasitics -placement

@@ -10,3 +10,5 @@ set ::scan_axis x
 set ::scan_not_last {*.first_stage*}
 set ::scan_chain_file $::env(SCAN_CHAINS_FILE)
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+source [file join [file dirname [info script]] release_regions.tcl]
