@@ -52,8 +52,11 @@ export POWER_SOURCES_FILE   = $(CORE_BUILD)/power_sources.toml
 # PLACEMENT
 # The loop region is sized for the loop's synthesized cells at LOOP_DENSITY,
 # so that the cells that repair adds still leave room for the loop's wires.
+# With the regions released after global placement, 0.68 left the south
+# channel near the centre 80 to 95% full after the trees, and 0.60 cut the
+# global route's overflow after the trees from 2,603 to 1,919 tracks.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CORE_FLOW_DIR)regions.tcl
-export LOOP_DENSITY           = 0.68
+export LOOP_DENSITY           = 0.60
 # The APB region's read logic gathers the credit snapshots and the
 # configuration at the loop region's west edge. At 0.60 it packed into 18 um
 # of channel there, and the channels west of u_tile3 overflowed global route
@@ -65,6 +68,9 @@ export PRE_GLOBAL_PLACE_TCL   = $(CORE_FLOW_DIR)pre_global_place.tcl
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
 export CONTROL_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export PORT_BUFFER_ROWS       = 6
+# Free sites beside each control port buffer. Packed edge to edge, they left
+# 687 of 1,512 router markers at the centre channel's south mouth.
+export CONTROL_PORT_BUFFER_GAP = 3
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

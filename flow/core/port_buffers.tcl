@@ -190,10 +190,13 @@ foreach side {north south} {
     set first [expr { ($gap_x0 + $site_width - 1) / $site_width * $site_width }]
     set last [expr { $gap_x1 / $site_width * $site_width }]
 
-    # As many rows as the buffers fill to 95%, after the fixed cells there
+    # As many rows as the buffers fill to 95%, after the fixed cells there.
+    # Each buffer keeps CONTROL_PORT_BUFFER_GAP free sites east of it for
+    # the router's access to its pins.
+    set gap_width [expr { $::env(CONTROL_PORT_BUFFER_GAP) * $site_width }]
     set needed 0
     foreach entry $control_wanted {
-      incr needed [[[lindex $entry 0] getMaster] getWidth]
+      incr needed [expr { [[[lindex $entry 0] getMaster] getWidth] + $gap_width }]
     }
     set control_ys {}
     set room 0
@@ -246,7 +249,7 @@ foreach side {north south} {
       $inst setOrient [lindex [dict get $rows $y] 0 2]
       $inst setLocation $candidate $y
       $inst setPlacementStatus FIRM
-      dict set cursor $y [expr { $candidate + $width }]
+      dict set cursor $y [expr { $candidate + $width + $gap_width }]
       set moved [expr { max($moved, abs($candidate + $width / 2 - $x)) }]
       set depth [expr { max($depth, $level + 1) }]
     }
