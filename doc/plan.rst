@@ -373,11 +373,15 @@ the stretches of the north and south channels between them, with the credit
 and flit-control halves. The APB registers and their configuration copy lie
 further west, but for the grant enable's copies, which go with the loop. Wires between the halves cross the strip in the vertical
 channels, on M7 over the tiles and on M6 over the tiles between their
-straps.
+straps. The regions hold their cells during global placement only, and the
+loop region is sized at 60% of its synthesized cells' area. Released
+afterwards, they let repair, tree and hold buffers stand by their nets;
+kept, they made the legaliser set every such buffer at their edges or in
+the port buffer rows (``runs/core-route-5.rst``).
 
 .. image:: images/xbar_core_placed.png
    :width: 600
-   :alt: The placed top level, tenth placement
+   :alt: The placed top level at commit 8822a4b
 
 The tiles route their signals on M2 to M5 and keep M6 for their power
 straps, which take 12% of its tracks. Their abstract blocks M1 to M5 and
@@ -435,12 +439,12 @@ leaves its sites free. Its parts are:
   only the leaf trees below these taps (``-clk_nets``). The allocation
   loop's registers share every stage down to their hubs, and each bin's
   tree is short, which keeps both the skew and the unshared part of the
-  clock paths, where OCV is charged, small. The legaliser keeps cells that
-  are not members of a region out of it, so each buffer of the leaf trees
-  is made a member of the region at the middle of its loads and placed
-  there (``flow/core/clock_leaves.tcl``); before that, leaf buffers stood
-  up to 124 um from their registers and 625 clock pins exceeded 60 ps of
-  slew at TT (``runs/core-route-3.rst``).
+  clock paths, where OCV is charged, small. Each buffer of the leaf trees
+  is placed at the middle of its loads before it is legalised
+  (``flow/core/clock_leaves.tcl``); while the placement regions still
+  stood, the legaliser kept every buffer out of them, leaf buffers up to
+  124 um from their registers, and 625 clock pins exceeded 60 ps of slew
+  at TT (``runs/core-route-3.rst``).
 * Tap delays. The tiles' flops clock at their pin's arrival plus the
   insertion delay of their own tree (about 230 ps at SS and 120 ps at FF,
   from the tile's timing views). Once the leaf trees stand,

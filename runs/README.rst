@@ -272,6 +272,33 @@ decided something.
      - 4,764
      - 31,974 markers
      - 
+   * - core-route-5, trial d
+     - af7b04e (trial build)
+     - trees, global and detailed route
+     - +1.0 (trees)
+     - 
+     - -24.4 (FF, request banks)
+     - 2,603
+     - 4,793 markers
+     - 
+   * - core-route-5, trial e
+     - af7b04e, loop region at 0.60 (trial build)
+     - trees, global and detailed route
+     - -0.0 (trees)
+     - 
+     - -34.0 (FF, request banks)
+     - 1,919
+     - 1,512 markers
+     - 
+   * - core-route-5
+     - 8822a4b
+     - trees, global and detailed route, final, views
+     - -4.3 (trees); -287.4 (global routes)
+     - 
+     - -23.6 (FF, request banks)
+     - 1,897
+     - 931 markers, 848 after the router's mend
+     - 
 
 Records
 -------
@@ -332,3 +359,6 @@ Records
   tree buffers placed at their loads.
 * ``views-1.rst``: ``make views`` from a clean checkout, with the top's
   views from a layout that still has router markers.
+* ``core-route-5.rst``: the placement regions released after global
+  placement, the loop region at 0.60 and free sites beside the control
+  port buffers; routes of 931 markers, and mends that did not help.
