@@ -54,8 +54,8 @@ Views
 Every timing view was written in a session with one corner loaded, from the
 functional constraints without driving cells, so the fast view carries the
 fast clock-to-output. The top's views come from a layout that still has
-router markers and a SPEF from the stand-in extraction
-(``runs/core-route-3.rst``): they give the pins, their layers and the
+router markers (848) and a SPEF from the stand-in extraction
+(``runs/core-route-5.rst``): they give the pins, their layers and the
 arcs, and their delays are estimates until the top routes clean.
 
 Placement at the chip level
