@@ -58,14 +58,15 @@ foreach bterm [$block getBTerms] {
 }
 puts "Placed [dict size $straight] flit pins over their tile pins"
 
-# CONTROL PINS OVER THE CENTRE CHANNEL
-# Ports 0-7 on the north edge, 8-15 on the south, in one row centred on the
-# centre channel. The VC heads and grants, which serve the tracker and
-# acceptors in the loop region below, take the east part of the row, each
-# port's pins together and the ports in order from west to east. Credits,
-# out_valid and out_class serve the credit counters and flit control at the
-# west end of the loop region, so they take the west part of the row and
-# their wires leave westwards without passing under the VC head pins.
+# CONTROL PINS OVER THE INNER CHANNELS
+# Ports 0-7 on the north edge, 8-15 on the south, each port's pins together
+# and the ports in order from west to east. The VC heads and grants serve
+# the tracker and acceptors in the loop region, so their row is centred on
+# the centre channel. Credits, out_valid and out_class serve the credit
+# counters and flit control at the loop region's west end, so their row is
+# centred on the channel between u_tile2 and u_tile3. With both in one row
+# at the centre channel, the south end of that channel held half of the
+# router's markers (runs/core-route-5.rst).
 set per_port {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -80,34 +81,35 @@ foreach bterm [$block getBTerms] {
   dict lappend per_port "$kind $port" $name
 }
 
+set tile2 [[$block findInst u_tile2] getBBox]
 set tile3 [[$block findInst u_tile3] getBBox]
 set tile4 [[$block findInst u_tile4] getBBox]
-set centre_x [expr { ([$tile3 xMax] + [$tile4 xMin]) / 2 }]
+set row_centres [dict create unit [expr { ([$tile2 xMax] + [$tile3 xMin]) / 2 }] \
+  loop [expr { ([$tile3 xMax] + [$tile4 xMin]) / 2 }]]
 foreach side {north south} first {0 8} {
-  set unit_names {}
-  set loop_names {}
-  for { set port $first } { $port < $first + 8 } { incr port } {
-    lappend unit_names {*}[lsort -dictionary [dict get $per_port "unit $port"]]
-    lappend loop_names {*}[lsort -dictionary [dict get $per_port "loop $port"]]
-  }
-  set names [concat $unit_names $loop_names]
-
-  # Alternate pins go to each layer, each row of pins centred on the channel.
-  set layer_count [llength $::env(CONTROL_PIN_LAYERS)]
-  set y [expr { $side == "north" ? [$die yMax] : [$die yMin] }]
-  set index 0
-  foreach layer_name $::env(CONTROL_PIN_LAYERS) {
-    set pitch [expr { [[$tech findLayer $layer_name] getPitch] * $::env(CONTROL_PIN_TRACKS) }]
-    set share [expr { ([llength $names] - $index + $layer_count - 1) / $layer_count }]
-    set x [expr { $centre_x - $share * $pitch / 2 }]
-    set low $x
-    for { set pin $index } { $pin < [llength $names] } { incr pin $layer_count } {
-      place_pin -pin_name [lindex $names $pin] -layer $layer_name \
-        -location [list [micron $x] [micron $y]] -force_to_die_boundary
-      set x [expr { $x + $pitch }]
+  foreach kind {unit loop} {
+    set names {}
+    for { set port $first } { $port < $first + 8 } { incr port } {
+      lappend names {*}[lsort -dictionary [dict get $per_port "$kind $port"]]
     }
-    puts "Placed $share control pins on $layer_name of the $side edge from [micron $low] to [micron $x] um"
-    incr index
+
+    # Alternate pins go to each layer, each row of pins centred on its channel.
+    set layer_count [llength $::env(CONTROL_PIN_LAYERS)]
+    set y [expr { $side == "north" ? [$die yMax] : [$die yMin] }]
+    set index 0
+    foreach layer_name $::env(CONTROL_PIN_LAYERS) {
+      set pitch [expr { [[$tech findLayer $layer_name] getPitch] * $::env(CONTROL_PIN_TRACKS) }]
+      set share [expr { ([llength $names] - $index + $layer_count - 1) / $layer_count }]
+      set x [expr { [dict get $row_centres $kind] - $share * $pitch / 2 }]
+      set low $x
+      for { set pin $index } { $pin < [llength $names] } { incr pin $layer_count } {
+        place_pin -pin_name [lindex $names $pin] -layer $layer_name \
+          -location [list [micron $x] [micron $y]] -force_to_die_boundary
+        set x [expr { $x + $pitch }]
+      }
+      puts "Placed $share $kind control pins on $layer_name of the $side edge from [micron $low] to [micron $x] um"
+      incr index
+    }
   }
 }
 

@@ -166,25 +166,34 @@ foreach side {north south} {
 
   # CONTROL PORT BUFFERS
   # The request, credit and grant pins and out_valid/out_class, about 300 on
-  # each edge, lie within 15 um at the centre channel. Their buffers need
-  # about 110 um of row, so in the PORT_BUFFER_ROWS rows they spilled into
-  # the flit rows and pushed the flit buffers of u_tile4 up to 5.7 um east of
-  # their pins. They are fixed first, in the channel's rows from the edge
+  # each edge, lie in rows of at most 15 um over two channels. Their buffers
+  # need about 110 um of row, so in the PORT_BUFFER_ROWS rows they spilled
+  # into the flit rows and pushed the flit buffers of u_tile4 up to 5.7 um
+  # east of their pins. They are fixed first, in the channel's rows from the edge
   # inwards, as many rows as they need. Each row is filled from the west
   # without gaps, and each buffer, in the order of its pin's x, goes to the
   # row whose next free site lies furthest west, so the buffers keep the
   # order of their pins.
-  if { [llength $control_wanted] } {
-    set mean_x [expr { [tcl::mathop::+ {*}[lmap entry $control_wanted { lindex $entry 1 }]] / [llength $control_wanted] }]
-    set gap ""
+  # Each buffer goes to the channel nearest its pin.
+  set groups {}
+  foreach entry $control_wanted {
+    set x [lindex $entry 1]
+    set nearest ""
     foreach west [lrange $tile_boxes 0 end-1] east [lrange $tile_boxes 1 end] {
-      if { $mean_x >= [lindex $west 1] && $mean_x <= [lindex $east 0] } {
-        set gap [list [lindex $west 1] [lindex $east 0]]
+      if { [lindex $east 0] <= [lindex $west 1] } {
+        continue
+      }
+      set distance [expr { abs(([lindex $west 1] + [lindex $east 0]) / 2 - $x) }]
+      if { $nearest == "" || $distance < [lindex $nearest 0] } {
+        set nearest [list $distance [lindex $west 1] [lindex $east 0]]
       }
     }
-    if { $gap == "" } {
-      utl::error FLW 943 "The $side control pins have no channel between two tiles around x [expr { $mean_x / double([$block getDbUnitsPerMicron]) }] um."
+    if { $nearest == "" } {
+      utl::error FLW 943 "No channel between two tiles for the $side control pin [lindex $entry 3]."
     }
+    dict lappend groups [lrange $nearest 1 2] $entry
+  }
+  dict for {gap control_wanted} $groups {
     lassign $gap gap_x0 gap_x1
     set spans [fixed_row_spans $block]
     set first [expr { ($gap_x0 + $site_width - 1) / $site_width * $site_width }]
