@@ -54,7 +54,7 @@ Views
 Every timing view was written in a session with one corner loaded, from the
 functional constraints without driving cells, so the fast view carries the
 fast clock-to-output. The top's views come from a layout that still has
-router markers (848) and a SPEF from the stand-in extraction
+router markers (120) and a SPEF from the stand-in extraction
 (``runs/core-route-5.rst``): they give the pins, their layers and the
 arcs, and their delays are estimates until the top routes clean.
 
@@ -65,10 +65,12 @@ Placement at the chip level
   and ports 8 to 15 its south edge. Bits ``64*k`` to ``64*k+63`` of every flit
   pin lie on tile ``k``'s stretch of the edge, at the x of the tile pin they
   feed, so the port blocks should put their flit registers in the same order.
-* Control pins (VC heads, grants, credits, ``out_valid``, ``out_class``) of
-  ports 0 to 7 lie on the north edge near the centre, and those of ports 8 to
-  15 on the south edge. Clocks, resets, APB, scan and ``test_mode`` enter on
-  the west edge.
+* Control pins of ports 0 to 7 lie on the north edge and those of ports 8
+  to 15 on the south edge, in two groups: VC heads and grants over the
+  centre channel (x 320 to 332 um), credits, ``out_valid`` and
+  ``out_class`` over the channel between ``u_tile2`` and ``u_tile3`` (x 239
+  to 242 um). Clocks, resets, APB, scan and ``test_mode`` enter on the west
+  edge.
 * The north and south edges carry 8,496 pins each (the flits and the
   control pins of their ports), half on M3 and half on M5, the flits in the
   tile's pin order. The 300 pins of the west

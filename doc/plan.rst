@@ -356,9 +356,13 @@ Die outline
 
 The die pins of tile ``k``'s slice lie on its stretch of the edge, at the x
 of the tile pin they feed, so each wire runs straight through its port buffer
-into the tile. Control pins of ports 0 to 7 lie on the north edge near the
-centre, those of ports 8 to 15 on the south edge. Clocks, resets, APB, scan
-and ``test_mode`` enter on the west edge.
+into the tile. Control pins of ports 0 to 7 lie on the north edge, those of
+ports 8 to 15 on the south edge: the VC heads and grants over the centre
+channel, beside the tracker and acceptors, and the credits, ``out_valid``
+and ``out_class`` over the channel between ``u_tile2`` and ``u_tile3``,
+beside the credit counters and flit control at the loop region's west end.
+Each pin's buffer is fixed in the rows of the channel under it. Clocks,
+resets, APB, scan and ``test_mode`` enter on the west edge.
 
 Control placement
 ~~~~~~~~~~~~~~~~~
@@ -381,7 +385,7 @@ the port buffer rows (``runs/core-route-5.rst``).
 
 .. image:: images/xbar_core_placed.png
    :width: 600
-   :alt: The placed top level at commit 8822a4b
+   :alt: The placed top level at commit 7d846a9
 
 The tiles route their signals on M2 to M5 and keep M6 for their power
 straps, which take 12% of its tracks. Their abstract blocks M1 to M5 and

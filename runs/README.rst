@@ -299,6 +299,15 @@ decided something.
      - 1,897
      - 931 markers, 848 after the router's mend
      - 
+   * - core-route-5, 7d846a9
+     - 7d846a9
+     - trees, global and detailed route, final, views
+     - -3.0 (trees); -272.7 (global routes)
+     - 
+     - -18.2 (FF, request banks)
+     - 905
+     - 128 markers, 120 after the router's mend
+     - 
 
 Records
 -------
@@ -361,4 +370,5 @@ Records
   views from a layout that still has router markers.
 * ``core-route-5.rst``: the placement regions released after global
   placement, the loop region at 0.60 and free sites beside the control
-  port buffers; routes of 931 markers, and mends that did not help.
+  port buffers, the credit and output pins over their own channel; routes
+  of 931 and then 128 markers, and mends that did not help.

@@ -1,4 +1,4 @@
-Regions released after global placement, and routes of 931 markers
+Regions released after global placement, and routes of 128 markers
 ==================================================================
 
 RTL 3476843, tenth placement's flow (``runs/core-place-9.rst``) and the
@@ -155,6 +155,19 @@ Trials
      - +7.5, -4.3
      - -23.6
      - 931, 21 min with the global route
+   * - r: 8822a4b, credit and output pins over the channel between u_tile2
+       and u_tile3 (7d846a9)
+     - +46.8, 1,639
+     - 905
+     - +21.1, -3.0
+     - -18.2
+     - 128 (120 after the router's mend, 118 after a second router call)
+   * - s: r, with p's global-route setting, router on seven threads
+     - +50.4, 28,917
+     - 22,342
+     -
+     -
+     - 136
 
 With the regions released (d), setup after the trees came back above zero
 in function mode and the router's count fell from 31,974 to 4,793. The
@@ -181,11 +194,26 @@ twelve free sites (i), whose taller block pushed the request banks into the
 south channel's middle; and nets over 120 um held to M6 and M7 (j), which
 crowded those layers over the tiles next to the centre channel.
 
+Control pins in two channels
+----------------------------
+
+The centre channel's south end held the 304 control pins of the south
+edge and their buffers. Of these, the credits, ``out_valid`` and
+``out_class`` (56 an edge) serve the credit counters and flit control at
+the loop region's west end, about 100 um west. Their row now lies over the
+channel between u_tile2 and u_tile3, and each control port buffer is
+fixed in the rows of the channel nearest its pin: 56 in 3 rows there, 248
+in 13 rows at the centre (r, commit 7d846a9). The overflow after the trees
+halved (1,897 to 905 tracks), the loop's margin on the tree stage rose to
++21.1 ps, and the route left 128 markers, 61 of them M7 shorts over
+u_tile4. Keeping a quarter of the upper layers back in the global route as
+well (s) gave 136.
+
 Mending the markers
 -------------------
 
-Three ways of mending a routed layout were tried on trial g's route (931
-markers). None is in the flow.
+Ways of mending a routed layout, tried on the routes of trials e, g and r.
+Only the router's own mend is in the flow (``make core-eco``).
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +235,8 @@ markers). None is in the flow.
    * - The route of g with a time limit of 45 min, which lets the router
        start again while starts gain (router on seven threads)
      - 931, no start gained
+   * - A second call of the router on trial r's route (128), six threads
+     - 118
 
 Where the markers are
 ---------------------
@@ -260,16 +290,41 @@ core-picture`` (2 min). The router's mend in the ECO stage took the markers
 from 931 to 848 and the repair was passed over, as it needs a route
 without shorts. The final report again refused the shorted layout, the
 stand-in extraction wrote the SPEF, and the views were written from it, so
-their delays are estimates. ``doc/images/xbar_core_final.png`` is this
-layout.
+their delays are estimates.
 
 Not run: the sign-off on this layout, its DRC and LVS (its markers decide
 them), the ECO repair, IR drop and flat timing on its extraction.
 
 ``make core-scan-shift`` on both levels' final netlists of this layout
 passes: 106 chains of 370 to 396 flops, 47,070 bits compared in the shift,
-all 39,535 flops known after capture (246 s). The placed and congestion
-pictures in ``doc/images`` are now those of 8822a4b's placement; its
-placed global route's worst places lie at the loop region's west edge
-(x 213 um) in both long channels and along the south channel from the
-loop region's west edge to the centre channel.
+all 39,535 flops known after capture (246 s). Its placed global route's
+worst places lay at the loop region's west edge (x 213 um) in both long
+channels and along the south channel from there to the centre channel.
+
+Tree stage and layout of 7d846a9
+--------------------------------
+
+Built in ``build/`` from commit 7d846a9 (``make core-grt core-route``, 27
+min), it repeats trial r: placed +46.8 ps and 1,639 tracks, 905 tracks
+after the trees, 128 router markers. The hold step put in 546 port load
+delays (1,109 left to the repair for want of setup), 364 scan input delays
+and 3,302 hold buffers. Functional setup at SS is -3.0 ps at the request
+banks (loop +21.1 ps), hold at FF -18.2 ps there; in shift, hold at FF is
+-34.5 ps at the scan ports and -29.6 ps at other registers. On the global
+routes setup at SS is -272.7 ps and 27 pins are over their slew limit,
+worst u_tile3/scan_en at 703.7 ps.
+
+``make core-clock-report`` passes: port registers 8.0/10.9 ps about their
+mean at SS and 32.3/5.6 ps at FF, phase spreads 13.6/1.8/1.3/1.8 ps at SS
+and 33.8/10.5/9.9/10.5 ps at FF, no clock pin over 60 ps at TT (worst 28.0
+ps).
+
+``make core-eco core-final core-views core-picture`` (2 min): the router's
+mend left 120 markers and the repair was passed over; the final report
+refused the shorted layout, so the SPEF is the stand-in extraction's and
+the views' delays are estimates. The pictures in ``doc/images`` (placed,
+placed congestion, routed) are of this build.
+
+``make core-scan-shift`` on both levels' final netlists of this layout
+passes: 106 chains, 47,070 bits compared in the shift, all 39,535 flops
+known after capture (244 s).
