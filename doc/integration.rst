@@ -54,7 +54,7 @@ Views
 Every timing view was written in a session with one corner loaded, from the
 functional constraints without driving cells, so the fast view carries the
 fast clock-to-output. The top's views come from a layout that still has
-router markers (120) and a SPEF from the stand-in extraction
+router markers (52) and a SPEF from the stand-in extraction
 (``runs/core-route-5.rst``): they give the pins, their layers and the
 arcs, and their delays are estimates until the top routes clean.
 

@@ -385,7 +385,7 @@ the port buffer rows (``runs/core-route-5.rst``).
 
 .. image:: images/xbar_core_placed.png
    :width: 600
-   :alt: The placed top level at commit 7d846a9
+   :alt: The placed top level at commit 89351e1
 
 The tiles route their signals on M2 to M5 and keep M6 for their power
 straps, which take 12% of its tracks. Their abstract blocks M1 to M5 and

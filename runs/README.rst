@@ -308,6 +308,15 @@ decided something.
      - 905
      - 128 markers, 120 after the router's mend
      - 
+   * - core-route-5, 89351e1
+     - 89351e1
+     - trees, global and detailed route
+     - -0.3 (trees); -299.9 (global routes)
+     - 
+     - -27.1 (FF, request banks)
+     - 473
+     - 52 markers, 52 after the router's mend
+     - 
 
 Records
 -------
@@ -371,4 +380,4 @@ Records
 * ``core-route-5.rst``: the placement regions released after global
   placement, the loop region at 0.60 and free sites beside the control
   port buffers, the credit and output pins over their own channel; routes
-  of 931 and then 128 markers, and mends that did not help.
+  of 931, 128 and then 52 markers, and mends that did not help.

@@ -1,5 +1,5 @@
-Regions released after global placement, and routes of 128 markers
-==================================================================
+Regions released after global placement, and routes of 52 markers
+=================================================================
 
 RTL 3476843, tenth placement's flow (``runs/core-place-9.rst``) and the
 tree stage of 8e0ebe6 (``runs/core-route-3.rst``) as the starting point:
@@ -168,6 +168,13 @@ Trials
      -
      -
      - 136
+   * - t: r, M7 straps 0.416 um wide (were 0.544), router on seven
+       threads (89351e1)
+     - +36.2, 1,339
+     - 473
+     - +20.4, -0.3
+     - -27.1
+     - 52
 
 With the regions released (d), setup after the trees came back above zero
 in function mode and the router's count fell from 31,974 to 4,793. The
@@ -208,6 +215,26 @@ halved (1,897 to 905 tracks), the loop's margin on the tree stage rose to
 +21.1 ps, and the route left 128 markers, 61 of them M7 shorts over
 u_tile4. Keeping a quarter of the upper layers back in the global route as
 well (s) gave 136.
+
+Narrower M7 straps
+------------------
+
+Of r's 128 markers, 61 were M7 shorts over u_tile4 beside the centre
+channel, and the router's own diagnosis was:
+
+.. code-block:: text
+
+   Why: the count no longer falls. Cure: fewer wires over blocks (most over
+   u_tile4): move or turn them so that buses go round, widen the channels,
+   or thin out the supply straps that cross them.
+
+M7 is the only layer that the top's north-south wires have over the tiles,
+and its straps, a pair every 10.8 um at 0.544 um, took about a tenth of its
+tracks. At 0.416 um, the next width of the layer's table (t, commit
+89351e1), the overflow after the trees fell from 905 to 473 tracks and the
+route left 52 markers, 33 of them M7 shorts over u_tile4. Our drop
+estimate (``make core-ir``, each on its own placement) went from 0.922% to
+0.933% on VDD and from 1.020% to 1.036% on VSS, against 1.92%.
 
 Mending the markers
 -------------------
@@ -322,9 +349,31 @@ ps).
 ``make core-eco core-final core-views core-picture`` (2 min): the router's
 mend left 120 markers and the repair was passed over; the final report
 refused the shorted layout, so the SPEF is the stand-in extraction's and
-the views' delays are estimates. The pictures in ``doc/images`` (placed,
-placed congestion, routed) are of this build.
+the views' delays are estimates.
 
 ``make core-scan-shift`` on both levels' final netlists of this layout
 passes: 106 chains, 47,070 bits compared in the shift, all 39,535 flops
 known after capture (244 s).
+
+Tree stage and layout of 89351e1
+--------------------------------
+
+Built in ``build/`` from commit 89351e1 (``make core-grt core-route``, 20
+min), it repeats trial t: placed +36.2 ps and 1,339 tracks, 473 tracks
+after the trees, 52 router markers after 10 rounds on eight threads, 33 of
+them M7 shorts over u_tile4, which the router's mend in ``make core-eco``
+leaves at 52. Functional setup at SS is -0.3 ps at the request banks (loop
++20.4 ps), hold at FF -27.1 ps there; in shift, hold at FF is -40.7 ps at
+the scan ports and -38.5 ps at other registers. On the global routes setup
+at SS is -299.9 ps and 31 pins are over their slew limit, worst
+u_tile3/scan_en at 531.6 ps. ``make core-clock-report`` passes: port
+registers 6.5/11.0 ps about their mean at SS and 31.9/5.6 ps at FF, phase
+spreads 16.8/1.8/1.3/1.8 ps at SS and 37.7/10.5/9.9/10.5 ps at FF, no clock
+pin over 60 ps at TT (worst 25.0 ps). ``make core-ir`` on the placement:
+0.933% VDD and 1.036% VSS (limit 1.92%). The final database, GDS, views
+and pictures in ``doc/images`` come from this layout, with the stand-in
+SPEF, so the views' delays are estimates.
+
+``make core-scan-shift`` on both levels' final netlists of this layout
+passes: 106 chains, 47,070 bits, all 39,535 flops known after capture
+(239 s).
