@@ -21,6 +21,8 @@ $(shell mkdir -p $(BUILD)/stamps; \
 endef
 
 include tools/tools.mk
+# Before the core's rules, whose stamps name the ECO hooks.
+include tools/eco.mk
 include flow/tile/tile.mk
 -include flow/core/core.mk
 -include flow/core/reports.mk
@@ -28,7 +30,6 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/ir.mk
 include tools/checks.mk
-include tools/eco.mk
 
 # LANDING CHECKS
 test:

@@ -141,6 +141,11 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -allow_congestion -ve
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(CORE_FLOW_DIR)post_global_route.tcl
 export OR_SEED                 = 1
+# The router's own options for the detailed route (tools/tools.mk) join the
+# stock step's; these arguments take the place of its defaults.
+export DETAILED_ROUTE_ARGS     = -or_seed $(OR_SEED) $(PNR_ROUTE_OPTIONS) -drc_report_iter_step 5 -verbose 1
+# Router calls in all where markers are left (flow/core/post_detail_route.tcl).
+export DETAILED_ROUTE_CALLS    = 3
 
 # FINAL
 # The tiles' layouts are merged into the top's GDS.

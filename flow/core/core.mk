@@ -179,9 +179,11 @@ core-route: $(CORE_RESULTS)/5_2_detail.odb
 # and the ECO below writes 5_2_route.odb, which the stock fill step reads.
 CORE_ROUTE_THREADS := 8
 
-$(CORE_RESULTS)/5_2_detail.odb: $(CORE_RESULTS)/5_1_grt.odb flow/core/post_detail_route.tcl
+$(CORE_RESULTS)/5_2_detail.odb: $(CORE_RESULTS)/5_1_grt.odb \
+  $(call content_stamp,xbar_core-route,flow/core/post_detail_route.tcl $(ECO_HOOKS))
 	rm -f $@ $(CORE_RESULTS)/5_2_route.odb
-	$(CORE_FLOW) NUM_CORES=$(CORE_ROUTE_THREADS) POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/core/post_detail_route.tcl do-5_2_route \
+	$(CORE_FLOW) NUM_CORES=$(CORE_ROUTE_THREADS) POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/core/post_detail_route.tcl \
+	  ECO_HOOKS=$(ROOT)/$(ECO_HOOKS) do-5_2_route \
 	  || { test -f $@ && echo "core-route: layout kept with $$(grep -c 'violation type' $(CORE_BUILD)/orfs/reports/asap7/xbar_core/base/5_route_drc.rpt) router markers"; }
 	rm -f $(CORE_RESULTS)/5_2_route.odb
 

@@ -53,4 +53,15 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORT_DIR)/eco_electrical_after.rpt
 check_placement -verbose
 
+# The repair routes each of its rounds again; the markers of the repaired
+# layout are counted, and mended where there are any.
+drt::check_drc -output_file $::env(REPORT_DIR)/eco_markers.rpt
+set f [open $::env(REPORT_DIR)/eco_markers.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $f]]
+close $f
+if { $markers > 0 } {
+  set markers [mend_route_markers]
+}
+puts "ECO: $markers router markers after the repair"
+
 write_db $::env(DB_OUT)
