@@ -192,6 +192,8 @@ $(CORE_RESULTS)/5_2_detail.odb: $(CORE_RESULTS)/5_1_grt.odb \
 core-eco: $(CORE_RESULTS)/5_2_route.odb
 
 CORE_ECO_ROUNDS := 3
+# Hold is repaired to this margin in ps, as after the trees.
+CORE_ECO_HOLD_MARGIN := 5
 
 $(CORE_RESULTS)/5_2_route.odb: $(CORE_RESULTS)/5_2_detail.odb \
   $(call content_stamp,xbar_core-eco,flow/core/eco.tcl flow/core/lock_clock_cells.tcl constraints/xbar_core_impl.sdc $(ECO_HOOKS))
@@ -200,7 +202,7 @@ $(CORE_RESULTS)/5_2_route.odb: $(CORE_RESULTS)/5_2_detail.odb \
 	  FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" IMPL_SDC=$(ROOT)/constraints/xbar_core_impl.sdc \
 	  LOCK_CLOCK_CELLS_TCL=$(ROOT)/flow/core/lock_clock_cells.tcl SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DONT_USE_CELLS="$(CORE_DONT_USE)" \
-	  HOLD_MARGIN=$(CORE_HOLD_MARGIN) ECO_ROUNDS=$(CORE_ECO_ROUNDS) ECO_HOOKS=$(ROOT)/$(ECO_HOOKS) \
+	  HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) ECO_ROUNDS=$(CORE_ECO_ROUNDS) ECO_HOOKS=$(ROOT)/$(ECO_HOOKS) \
 	  REPORT_DIR=$(ROOT)/$(CORE_BUILD)/reports \
 	  $(PNR) -threads $(CORE_ROUTE_THREADS) -no_splash -exit flow/core/eco.tcl > $(CORE_BUILD)/reports/eco.log 2>&1 \
 	  || { tail -20 $(CORE_BUILD)/reports/eco.log; exit 1; }
@@ -211,9 +213,13 @@ $(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_2_route.odb
 # The final report writes the database, DEF and netlist before it extracts.
 # On a layout with shorts the extraction keeps no parasitics and the step
 # stops; the layout is then kept without its SPEF, and the stop is printed.
+# On a layout without shorts it writes the SPEF and then stops in its stock
+# drop analysis, for which the platform gives M8 and M9 no resistance; the
+# sign-off's ir check and make core-ir judge the drop instead.
 $(CORE_RESULTS)/6_final.odb: $(CORE_RESULTS)/5_route.odb
 	$(CORE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(CORE_FLOW) do-6_report || { echo "core-final: the final report stopped, so 6_final.spef is missing"; \
+	rm -f $(CORE_RESULTS)/6_final.spef
+	$(CORE_FLOW) do-6_report || { echo "core-final: the final report stopped (6_report.log)"; \
 	  test -f $(CORE_RESULTS)/6_final.def -a -f $(CORE_RESULTS)/6_final.v; }
 
 $(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/6_final.odb $(TILE_GDS)
@@ -227,6 +233,7 @@ $(CORE_FINAL)/xbar_core.def: $(CORE_RESULTS)/6_final.odb
 	cp $(CORE_RESULTS)/6_final.odb $(CORE_FINAL)/xbar_core.odb
 	cp $(CORE_RESULTS)/6_final.def $@
 	cp $(CORE_RESULTS)/6_final.v $(CORE_FINAL)/xbar_core.v
+	rm -f $(CORE_FINAL)/xbar_core.spef.source
 	if [ -f $(CORE_RESULTS)/6_final.spef ]; then cp $(CORE_RESULTS)/6_final.spef $(CORE_FINAL)/xbar_core.spef; \
 	  else rm -f $(CORE_FINAL)/xbar_core.spef; echo "core-final: no SPEF from the final report"; fi
 	$(MAKE) --no-print-directory core-spef

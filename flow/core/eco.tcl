@@ -37,8 +37,15 @@ if { $markers > 0 } {
   exit
 }
 
+# Parasitics extracted from the routes reach the timer through a SPEF.
+proc extract_for_timing { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(REPORT_DIR)/eco_$name.spef
+  read_spef $::env(REPORT_DIR)/eco_$name.spef
+}
+
 # BEFORE
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_timing before
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORT_DIR)/eco_electrical_before.rpt
@@ -47,7 +54,7 @@ report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPO
 repair_on_routes $::env(RCX_RULES) $::env(HOLD_MARGIN) $::env(ECO_ROUNDS)
 
 # AFTER
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_timing after
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORT_DIR)/eco_electrical_after.rpt
