@@ -1,0 +1,155 @@
+Routes without markers: off-track wires and a second router call
+================================================================
+
+Starting point: the tree stage and global route of 89351e1
+(``runs/core-route-5.rst``): 473 tracks of global-route overflow after the
+trees, and a detailed route that ends with 52 markers, 33 of them M7
+shorts, which the router's mend does not lower.
+
+Where the markers stood
+-----------------------
+
+Read from the route of 89351e1 (``5_route_drc.rpt``, the routed DEF and the
+nets at each marker):
+
+* The M7 shorts lie at the tiles' south and north edges (y 11.5 to 13.2 um
+  and 91.3 to 91.9 um), 16 of them at x 360 to 372 um: the stretch of
+  u_tile4's edge where its control pins sit (tile x 34.24 to 39.86 um,
+  about 80 pins on M3 and M5 on each edge).
+* The nets there are the control nets to u_tile4's pins, and buffers of
+  the repairs (``rebuffer``, ``max_length``, ``load_slew``) whose nets run
+  from the south channel to the north channel over u_tile4, or along the
+  channel past its control pins. The south and north channels hold 71 to
+  90% cells from x 180 to 440 um (7 to 15% elsewhere), so such nets leave
+  the channel at the tile's edge on M7 and cross it on M6 and M7.
+* Each short is a plain overlap of two nets on one M7 track for 0.2 to
+  1.2 um, where nets step from the channel onto the tile. The router's own
+  report: "the count no longer falls. Cure: fewer wires over blocks (most
+  over u_tile4) ... or thin out the supply straps that cross them. A
+  further call goes on from these wires and may close the route."
+
+Trials
+------
+
+Each ran on the global route of 89351e1. x1 to x4 ran in a session of
+their own with the implementation constraints and seven threads; sw and
+the committed route ran in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Trial
+     - Change
+     - Result
+   * - x1
+     - a second router call with the off-track option, on the route of
+       89351e1 (52 markers)
+     - 33 after it, 32 after the mend (6 min)
+   * - x3
+     - a third call on x1
+     - 0 markers (9 min)
+   * - x2
+     - a fresh route with the off-track option
+     - 45 after 12 rounds, 39 after the mend (12 min)
+   * - x4
+     - a second call on x2
+     - 0 markers (2 min)
+   * - sw
+     - M7 straps taken out over each tile's control pins, 2 um either
+       side (15 straps, 585 vias; script not kept), with the off-track
+       option, from the floorplan on
+     - placed +52.7 ps, 794 tracks (1,339); 450 tracks after the trees
+       (473); the first router call still had 190 markers at round 18
+       after 18 min (the committed flow's first call ended at 52 after
+       10 rounds); stopped, not taken
+   * - 0d08036
+     - the flow: off-track option in the detailed route, and where
+       markers are left, the mend and a further call (at most three
+       calls), ``flow/core/post_detail_route.tcl``; eight threads
+     - call 1: 52 markers; the mend: 52; call 2: 0 markers (16 min)
+
+Three routes from two different starting layouts reached zero markers
+with a further call (x3, x4, 0d08036). The clean checkout of db20bf5
+(``make views``, 33 min) reproduced the committed route to the byte: the
+same final DEF, 52 then 0 markers.
+
+The ECO on the routes
+---------------------
+
+``make core-eco`` (three rounds of repair on extracted routes, SS and FF,
+the implementation constraints) had never run on a route without markers.
+Two faults in it were mended in db20bf5: its hold margin came from a
+variable that only the stock flow's configuration sets, and the router's
+extraction reaches the timer only through a SPEF.
+
+* Before the repair: setup -201.3 ps at SS, hold -30.1 ps at FF, 5,299
+  pins at or over their limits (the repair's own count, with its margins).
+* Round 1 kept (setup -201.3 ps, hold -30.0 ps): its repair sized 2,610
+  cells and put in 3,269 buffers and 1,552 hold buffers, but the route
+  left 28,472 violations around them and 14,086 cells went back as they
+  were; 94 stayed changed.
+* Round 2 undone (it lost total slack); round 3 undone (20,066 router
+  violations, 13,210 cells put back).
+* After: setup -201.2 ps, hold -30.0 ps, 0 router markers.
+
+The channels around the loop have no room for the repair's buffers; the
+same held for the repair after the trees (``runs/core-cts-4.rst``).
+
+Figures on the routed top (0d08036 route, db20bf5 ECO)
+------------------------------------------------------
+
+Own checks on the final netlist with the router's SPEF:
+
+.. code-block:: text
+
+   make core-flat-timing (ps)
+   mode     corner  setup_wns  setup_tns  fail  hold_wns  hold_tns  fail
+   func     SS         -201.3   -44872.5  1184     -27.3    -432.4    58
+   func     FF          152.3        0.0     0     -16.3    -371.7    72
+   shift    SS          688.8        0.0     0    -524.6   -7524.2   279
+   shift    FF          846.0        0.0     0    -300.4   -4146.0   266
+   capture  SS          688.8        0.0     0    -524.6   -7524.2   279
+   capture  FF          846.0        0.0     0    -300.4   -4146.0   266
+
+   make core-phase-skew (ps, limit 100): PASS
+   phase 0: 57.1 SS, 27.6 FF; phases 1 to 3: 10.6 to 11.0 SS, 13.2 to 14.0 FF
+
+   make core-scan-shift: PASS, 106 chains of 370 to 396 flops, 47,070 bits
+   compared in the shift, all 39,535 flops known after capture
+
+The worst func setup ends at ``u_flit_ctrl_south.g_output[5].u_skid_ctrl.waiting[1]``
+(-201.3 ps), then credit stops, u_tile7's select and skid registers and the
+allocator's accept pointers (-136 to -159 ps): the control paths from the
+loop to the far tiles, which the routes lengthened. The shift and capture
+hold misses are ``rst_n`` removal into ``u_rst_sync`` (-524.6 ps SS; cut
+from the repair since the tree stage) and the request banks' and VC
+trackers' D pins on phase 0 (-62.8 ps SS).
+
+Sign-off, layout group (``signoff run ... --only
+drc,lvs,routing,antenna,placement,macros,grid``, 38 min, on the final
+layout of db20bf5 before the net renaming below):
+
+.. code-block:: text
+
+   PASS  placement 4/4, grid 7/7, macros 7/7
+   routing  6 of 7 items passed: only the pending row failed ("nothing
+            fails under the pending row: remove the row")
+   lvs      7 of 8: only the pending row failed; note: asap7 has no LVS
+            deck: the GDS's metal and vias were traced to the cells' pins,
+            and no device was extracted; the tiles traced to their pins
+   drc      3 of 4: only the pending row failed; note: the deck ran on 143
+            of the die's 715 windows; 175,590 markers lie in 15 rules that
+            stock blocks break too, and are not judged
+   N/A   antenna (the kit has no antenna rules)
+
+Sign-off, timing group (``--only slack,electrical,clocks,parasitics,corners``)
+on the same layout: parasitics failed on 277 nets, all of the clock
+structure (``clk_branch*``, ``clk_hub_*``, ``clk_split*``, ...). Cause: each
+of these nets has the name of the buffer that drives it; the sign-off's
+extraction names a net's inner nodes NET:N, and the reader took
+``clk_branch0_1:36`` for pin 36 of instance ``clk_branch0_1`` ("pin not
+found"), so those nets were only partly annotated (reproduced with
+``report_parasitic_annotation`` on the sign-off's own SPEF). Fix: the ECO
+renames each net that has an instance's name (suffix ``_net``), which
+changes no wire or cell.
