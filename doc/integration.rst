@@ -48,15 +48,18 @@ Views
      - ``scan_chains.txt``: every chain's ports, partition, phase, length
        and flop order
    * - IR maps at full load and in the shift windows
-     - ``make tile-ir-maps``, ``make tile-shift-ir``, ``make core-shift-ir``
+     - ``make tile-ir-maps`` and ``make core-ir-maps`` (after each level's sign-off), ``make tile-shift-ir``, ``make core-shift-ir``
      - ``doc/images/xbar_*_ir_*.png``
 
 Every timing view was written in a session with one corner loaded, from the
 functional constraints without driving cells, so the fast view carries the
-fast clock-to-output. The top's views come from a layout that still has
-router markers (52) and a SPEF from the stand-in extraction
-(``runs/core-route-5.rst``): they give the pins, their layers and the
-arcs, and their delays are estimates until the top routes clean.
+fast clock-to-output. The top's views come from the route of 0d08036
+with the ECO of 5dab6d9 (``runs/core-route-6.rst``): no router markers,
+DRC and LVS passed by the sign-off, and a SPEF from the router's
+extraction. The layout does not meet timing (functional setup -172.3 ps
+at SS, hold -20.7 ps at FF, the test modes' ``rst_n`` removal -533.4 ps),
+so the top's Liberty carries the delays of a design that misses its
+period; use it for pins, loads and arcs, not as signed-off timing.
 
 Placement at the chip level
 ---------------------------
@@ -129,9 +132,13 @@ Power
 Status
 ------
 
-The tile is signed off. The top is not: it does not route without markers,
-and its timing, clock, electrical and IR figures come from the tree stage
-or from an older routed top. ``signoff/pending`` lists every open item with
-its figure, and the README's table names the run behind each result. Treat
-every figure of the top as an estimate until it signs off.
+The tile is signed off. The top is routed without router markers and
+passes the sign-off's routing, DRC, LVS, grid, placement, macro, power and
+IR checks (full load VDD 0.520%, VSS 0.519% against 1.92%; shift windows
+at most 0.778% against 2.4%), but not timing: functional setup misses by
+172.3 ps at SS, hold by up to 20.7 ps at FF, the test modes' ``rst_n``
+removal by 533.4 ps, and 54 pins exceed their slew limit
+(``runs/core-route-6.rst``). The top is not signed off.
+``signoff/pending`` lists every open item with its figure, and the
+README's table names the run behind each result.
 

@@ -317,6 +317,33 @@ decided something.
      - 473
      - 52 markers, 52 after the router's mend
      - 
+   * - core-route-6, trial x2 and x4
+     - 89351e1 global route
+     - detailed route with off-track wires, second call (own session, 7 threads)
+     - 
+     - 
+     - 
+     - 473
+     - 45, 39 after the mend; 0 after the second call
+     - 
+   * - core-route-6, trial sw
+     - 89351e1 + M7 straps off the control pins
+     - placement to detailed route (stopped)
+     - +52.7 (placed)
+     - 
+     - 
+     - 794 placed; 450
+     - 190 at round 18, stopped
+     - 
+   * - core-route-6
+     - 0d08036, ECO 5dab6d9
+     - detailed route, ECO, final, sign-off groups
+     - -172.3 (sign-off, func SS)
+     - -36.0 (func SS, sign-off)
+     - -20.7 (FF, request banks); rst_n removal -533.4 (shift SS)
+     - 473
+     - 0 markers; DRC and LVS pass
+     - 7,546.8
 
 Records
 -------
@@ -381,3 +408,6 @@ Records
   placement, the loop region at 0.60 and free sites beside the control
   port buffers, the credit and output pins over their own channel; routes
   of 931, 128 and then 52 markers, and mends that did not help.
+* ``core-route-6.rst``: off-track wires and a second router call route the
+  top without markers; the ECO on the routes, the net renaming for the
+  parasitics, and the routed top's sign-off figures.

@@ -153,3 +153,85 @@ found"), so those nets were only partly annotated (reproduced with
 ``report_parasitic_annotation`` on the sign-off's own SPEF). Fix: the ECO
 renames each net that has an instance's name (suffix ``_net``), which
 changes no wire or cell.
+
+Figures on the final layout of 5dab6d9
+--------------------------------------
+
+The ECO of 5dab6d9 renamed 282 nets. The final DEF equals that of db20bf5
+line for line once the names are mapped back (sorted lines compared), so
+the layout group above holds for it; the GDS differs in the order of its
+elements and in its size (11,156 bytes), and was not judged again
+outside the release run.
+
+Sign-off, timing group (``--only slack,electrical,clocks,parasitics,corners``,
+``build/signoff/core-timing2``):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 (was 0 of 3 before the renaming)
+   PASS  corners      14 of 14
+   OPEN  slack        53 of 69 items passed
+         setup/func/SS   -172.3 ps, 1,055 of 17,521 endpoints, TNS -36.0 ns;
+                         worst u_rst_copy_flit_ctrl_south.rst_n_copy to
+                         u_flit_ctrl_south.g_output[5].u_skid_ctrl.waiting[1]
+         hold/func       -14.7 ps SS, -17.2 ps TT, -20.7 ps FF (117
+                         endpoints), req_class ports to request-bank D pins
+         removal/shift and capture  -533.4 ps SS, -391.3 ps TT, -307.1 ps
+                         FF, rst_n to u_rst_sync
+         hold/shift and capture     -7.2 ps SS, -4.4 ps TT, -5.9 ps FF at
+                         SI pins
+   OPEN  electrical   10 of 19: slew 54 pins at SS, 29 at TT, 30 at FF;
+                      worst _042346_/A 1.809 ns (limit 0.32 ns)
+   clocks: its constraint audit was still running when this record was
+           written
+
+The worst slew is on the net of ``_042280_`` (INVx1), the ``test_mode``
+inverter that feeds the five gates driving the tiles' ``scan_en``; then
+the tiles' ``scan_en`` pins (0.59 to 0.68 ns) and the APB hold registers'
+SE pins (0.61 ns). The ECO's buffers on these nets were among the cells
+that its rounds put back.
+
+Sign-off, power and IR (``--only power,ir``, ``build/signoff/core-ir``,
+9 min): power 98.09 mW on ``test=workload,seed=1`` (tiles 8 x 8.579 mW);
+IR VDD 0.520% (3.64 mV at u_tile2), VSS 0.519% (3.63 mV at u_tile7), limit
+1.92%; only the pending row failed. Maps: ``doc/images/xbar_core_ir_vdd.png``
+and ``_vss.png`` (``scripts/ir_map.py`` on this run's tables).
+
+Own checks: ``make core-flat-timing`` and ``make core-phase-skew`` give the
+same figures as before the renaming; ``make core-shift-ir`` on the final
+layout passes:
+
+.. code-block:: text
+
+   window  rail  worst     limit
+   0       VDD   0.556%    2.40%   (43.94 mW)
+   0       VSS   0.514%
+   1       VDD   0.378%            (21.98 mW)
+   1       VSS   0.315%
+   2       VDD   0.448%            (22.17 mW)
+   2       VSS   0.320%
+   3       VDD   0.669%            (22.28 mW)
+   3       VSS   0.778%
+
+Clean checkout
+--------------
+
+A clone of db20bf5 with ``build/`` linked to a fresh folder ran ``make
+views`` in 33 min: the route (52, then 0 markers) and the final DEF equal
+those of ``build/``. After 5dab6d9 was pulled, ``make core`` redid the top
+from its floorplan (29 min), not from the ECO: the floorplan's content
+stamp names the tile's views, which did not exist when the first call
+read the makefiles, so a second call after a clean build always redoes
+the top once. Its final DEF again equalled that of ``build/``. Listed as
+a weakness; the results do not change.
+
+What stays open
+---------------
+
+* Timing on the routed top (setup -172.3 ps, hold -20.7 ps, ``rst_n``
+  removal -533.4 ps) and 54 slew pins. Attempts on this placement: the
+  repair after the trees, the repair on the global routes, and the ECO's
+  three rounds on the extracted routes; none had room in the channels
+  around the loop for its buffers.
+* The constraint audit (sdc, exceptions, constrained) and the clocks check
+  on the routed top.
