@@ -225,6 +225,27 @@ read the makefiles, so a second call after a clean build always redoes
 the top once. Its final DEF again equalled that of ``build/``. Listed as
 a weakness; the results do not change.
 
+Later trials on the final layout
+--------------------------------
+
+* ECO with the off-track option in the repair's own routes (the hooks'
+  ``repair_on_routes`` with the router's ``-spread_off_track``, own session
+  on the route of 0d08036): round 1 undone (28,654 router violations
+  around its 3,273 buffers and 1,542 hold buffers; 14,013 cells put
+  back), rounds 2 and 3 kept; setup -201.0 ps, hold -30.1 ps, 4,700 pins
+  at or over their limits (5,288 before), 67 slew violators as before.
+  Not taken.
+* ``rst_n`` removal in the test modes, read from the flat reports: in func
+  the recovery check from ``rst_n`` to ``u_rst_sync`` has +367.0 ps at SS;
+  in shift the removal check on the same path lacks 533 ps, since
+  ``u_rst_sync`` is clocked there by phase 0, which reaches it about
+  1.1 ns after ``test_clk`` through the trunk, the shift-clock generator
+  and the clock mux, while ``rst_n`` is timed at the ``test_clk`` pin. No
+  delay on the shared path meets both (at most 367 ps for func, at least
+  533 ps for shift); the cure lies in the structure (for example ``rst_n``
+  retimed on the test clock before the synchroniser in test mode), not in
+  the repair.
+
 What stays open
 ---------------
 
