@@ -188,3 +188,16 @@ reason = "Asynchronous assertion, release through the core's reset synchroniser 
 scheme = "reset"
 from = ["presetn"]
 reason = "Asynchronous assertion, release through one reset synchroniser on pclk and one on clk."
+
+# The functional mode cuts every path from scan_in (see its SDC), so the
+# check takes the ports as asynchronous. The top's own chains start at scan
+# flops, which it does not judge; the tiles' chains start at the tiles'
+# scan_in pins, whose flops it cannot see. Those tiles take scan_in only
+# with their scan enable high, which is the retimed scan_en gated with
+# test_mode, held low in this mode.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "Scan inputs of the tiles' chains; in the functional mode the tiles' scan enables are held low, so no tile flop takes scan_in."
