@@ -138,7 +138,11 @@ IR checks (full load VDD 0.520%, VSS 0.519% against 1.92%; shift windows
 at most 0.778% against 2.4%), but not timing: functional setup misses by
 172.3 ps at SS, hold by up to 20.7 ps at FF, the test modes' ``rst_n``
 removal by 533.4 ps, and 54 pins exceed their slew limit
-(``runs/core-route-6.rst``). The top is not signed off.
+(``runs/core-route-6.rst``). The final netlist's gate simulation fails
+its test-mode run at u_tile2 and u_tile3, which change eight ``test_clk``
+edges late where the synthesised netlist is on time; the cause is not
+found, so the test-mode behaviour of the final netlist is not verified
+(``runs/release-1.rst``). The top is not signed off.
 ``signoff/pending`` lists every open item with its figure, and the
 README's table names the run behind each result.
 

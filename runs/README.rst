@@ -411,3 +411,6 @@ Records
 * ``core-route-6.rst``: off-track wires and a second router call route the
   top without markers; the ECO on the routes, the net renaming for the
   parasitics, and the routed top's sign-off figures.
+* ``release-1.rst``: release 1.0, ``make views`` and ``make signoff`` from
+  a clean checkout of 5449aec; the tile's SIGNOFF PASS, the top's run
+  stopped with its constraint audit unfinished, and the release runs.
