@@ -125,7 +125,16 @@ were drawn by ``scripts/ir_map.py`` from the partial sign-off run of
 signoff run --release
 ---------------------
 
-RELEASE-RUNS
+* xbar_tile: ``signoff run signoff/xbar_tile.toml -j 4 --release --out
+  build/signoff/tile-release`` in the working repository at 996a407 (its
+  tile inputs unchanged since 82c1c91), 28 min: **SIGNOFF PASS**, 28
+  checks passed, lock included (2 of 2 locked files equal); not
+  applicable: frozen, macros, antenna, rebuilt, levels, faults; record 21
+  of 21.
+* xbar_core: not run. A whole run of the top outlasts what was left of the
+  session (its constraint audit alone ran past 1 h 49 min per mode), and
+  the release bars admit no open item while ``signoff/pending`` holds the
+  top's open rows, so it would fail.
 
 Against the README
 ------------------
