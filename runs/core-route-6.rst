@@ -229,7 +229,7 @@ Later trials on the final layout
 --------------------------------
 
 * ECO with the off-track option in the repair's own routes (the hooks'
-  ``repair_on_routes`` with the router's ``-spread_off_track``, own session
+  ``repair_on_routes`` with the router's off-track option (tools/), own session
   on the route of 0d08036): round 1 undone (28,654 router violations
   around its 3,273 buffers and 1,542 hold buffers; 14,013 cells put
   back), rounds 2 and 3 kept; setup -201.0 ps, hold -30.1 ps, 4,700 pins
