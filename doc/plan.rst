@@ -797,8 +797,18 @@ tile delivers.
    * - ``random``
      - Random traffic, credits and configuration
    * - ``test_mode``
-     - A bench of its own: phase order, the first edges after ``rst_n`` and
-       the ``scan_en`` retiming, seen at the ports
+     - A bench of its own, also run from the main bench: phase order, the
+       first edges after ``rst_n`` and the ``scan_en`` retiming, seen at the
+       ports; transfers on the shift phases in capture; both skid entries
+       of every output filled, shifted and released; a reset asserted in
+       test mode alone, then a transfer. Where the top has chains (a final
+       netlist, seen from its scan outputs changing), its registers take
+       scan data in a shift and so do the tiles' command inputs: the bench
+       then checks only each slice's first change after a shift starts,
+       at its stated edge and to zero, leaves test mode for both resets and
+       the configuration before the next capture, and does not check the
+       parked flits' release, which needs the top's skid state through the
+       shift (it runs on the RTL and the synthesised netlist)
 
 The credit stop and skid rules are also model-checked (``make model``), and
 the netlists are checked by equivalence, a four-state reset simulation and

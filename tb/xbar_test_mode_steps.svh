@@ -30,8 +30,11 @@
   endfunction
 
   bit  watch_slices = 0;
+  bit  top_shifts = 0;    // a top-level chain's scan_out changed in a shift: the top's registers take scan data
   int  slice_changes [NUM_TILES];
+  real slice_first [NUM_TILES];
   real slice_last [NUM_TILES];
+  logic [NUM_PORTS*SLICE_BITS-1:0] slice_first_value [NUM_TILES];
 
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_watch
     wire [NUM_PORTS*SLICE_BITS-1:0] slice = slice_of(out_flit, tile);
@@ -40,6 +43,10 @@
       if (watch_slices) begin
         int test_edge;
         slice_changes[tile]++;
+        if (slice_changes[tile] == 1) begin
+          slice_first[tile]       = $realtime;
+          slice_first_value[tile] = slice;
+        end
         slice_last[tile] = $realtime;
         test_edge = edge_at($realtime);
         if (!on_edge($realtime))
@@ -53,8 +60,10 @@
 
   function automatic void clear_changes();
     for (int k = 0; k < NUM_TILES; k++) begin
-      slice_changes[k] = 0;
-      slice_last[k]    = 0.0;
+      slice_changes[k]     = 0;
+      slice_first[k]       = 0.0;
+      slice_last[k]        = 0.0;
+      slice_first_value[k] = 'x;
     end
   endfunction
 
@@ -126,6 +135,31 @@
   function automatic void check_slices(logic [NUM_PORTS*FLIT_BITS-1:0] expected, string when);
     for (int k = 0; k < NUM_TILES; k++)
       check(slice_of(out_flit, k) == slice_of(expected, k), $sformatf("out_flit slice of tile %0d is wrong %s", k, when));
+  endfunction
+
+  // Where the top has no chains (RTL, synthesized netlist), its registers
+  // load their idle next state through a shift, so each slice changes exactly
+  // once, at test_clk edge first_edge + tile/2, to zero. Where the top has
+  // chains (top_shifts), its registers take scan data from phase-0 edge
+  // first_edge on, and the tiles' command inputs with them: the slice's first
+  // change still comes at that edge and loads zero, from the commands that the
+  // tile registered on the capture edge before; later changes follow the scan
+  // data and are not checked.
+  function automatic void check_shift_entry(int first_edge, string when, string idle_when);
+    if (!top_shifts) begin
+      check_first_changes(first_edge, when);
+      check_slices('0, idle_when);
+      return;
+    end
+    for (int k = 0; k < NUM_TILES; k++) begin
+      check(slice_changes[k] >= 1, $sformatf("out_flit slice of tile %0d did not change %s", k, when));
+      check(slice_changes[k] == 0 || edge_at(slice_first[k]) == first_edge + k / 2,
+            $sformatf("out_flit slice of tile %0d first changed at test_clk edge %0d %s, expected edge %0d", k,
+                      edge_at(slice_first[k]) - release_edge, when, first_edge + k / 2 - release_edge));
+      check(slice_changes[k] == 0 || slice_first_value[k] == '0,
+            $sformatf("out_flit slice of tile %0d first loaded 0x%0h %s, not the zero of an idle crossbar", k,
+                      slice_first_value[k], when));
+    end
   endfunction
 
   // Each slice changes exactly once, at test_clk edge first_edge + tile/2
@@ -227,6 +261,8 @@
     always @(scan_out[chain]) begin
       if (watch_scan) begin
         int test_edge;
+        if (chain >= NUM_TILES * TILE_SCAN_CHAINS)
+          top_shifts = 1;
         test_edge = edge_at($realtime);
         if (!on_edge($realtime))
           fail($sformatf("scan_out[%0d] changed between test_clk edges", chain));
@@ -244,6 +280,58 @@
       scan_in = {scan_in[SCAN_CHAINS-2:0], ~^scan_in[SCAN_CHAINS-1 -: 8]};
     end
   end
+
+  // A reset asserted in test mode alone, with scan_en low. scan_en falls two phase-0 periods before, so every
+  // retimed enable is 0 and every edge captures. The phases stand still while rst_n is low; after the release
+  // phase 0 first rises at edge n+2, and the core leaves reset at its fourth edge.
+  task automatic reset_in_test_mode();
+    scan_en = 1'b0;
+    repeat (2) core_edge();
+    @(posedge test_clk);
+    #(DRIVE_SKEW);
+    rst_n = 1'b0;
+    repeat (RST_MIN_CYCLES) @(posedge test_clk);
+    #(DRIVE_SKEW);
+    rst_n        = 1'b1;
+    release_edge = edge_at($realtime) + 1;
+    repeat (4) core_edge();
+  endtask
+
+  // Where the top's registers shifted, they hold scan data, the core's copy of the configuration included. As at
+  // the start: both resets in functional mode, the configuration written again, test mode entered with rst_n low
+  // for its minimum length, and rst_n released with scan_en low, so that every edge captures.
+  task automatic reenter_test_mode();
+    scan_en = 1'b0;
+    repeat (2) core_edge();
+    @(posedge test_clk);
+    #(DRIVE_SKEW);
+    watch_slices = 0;
+    watch_scan   = 0;
+    rst_n = 1'b0;
+    repeat (RST_MIN_CYCLES) @(posedge test_clk);
+    #(DRIVE_SKEW);
+    test_mode = 1'b0;
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    #(DRIVE_SKEW);
+    presetn = 1'b1;
+    repeat (20) @(posedge clk);
+    #(DRIVE_SKEW);
+    apb_write(12'h014, 32'd1);
+    apb_write(12'h018, 32'd1);
+    repeat (RST_MIN_CYCLES) @(posedge clk);
+    #(DRIVE_SKEW);
+    test_mode = 1'b1;
+    repeat (RST_MIN_CYCLES) @(posedge test_clk);
+    #(DRIVE_SKEW);
+    rst_n        = 1'b1;
+    release_edge = edge_at($realtime) + 1;
+    watch_slices = 1;
+    watch_scan   = 1;
+    repeat (4) core_edge();
+  endtask
 
   // SEQUENCE
   task automatic test_mode_sequence();
@@ -289,8 +377,12 @@
     // and the idle crossbar loads zero: tile k must clear at edge n+2+4*CAPTURE_EDGES+k/2 and not before.
     repeat (12 + 4 * CAPTURE_EDGES) @(posedge test_clk);
     #(DRIVE_SKEW);
-    check_first_changes(release_edge + 2 + 4 * CAPTURE_EDGES, "after rst_n rose with scan_en high");
-    check_slices('0, "with scan_en high and an idle crossbar");
+    check_shift_entry(release_edge + 2 + 4 * CAPTURE_EDGES, "after rst_n rose with scan_en high",
+                      "with scan_en high and an idle crossbar");
+
+    // Where the top's registers shifted, they hold scan data now
+    if (top_shifts)
+      reenter_test_mode();
 
     // capture: scan_en low, a flit through every port on the shift phases
     clear_changes();
@@ -314,8 +406,9 @@
       sample_edge++;
     repeat (16) @(posedge test_clk);
     #(DRIVE_SKEW);
-    check_first_changes(sample_edge + 4, "after scan_en rose");
-    check_slices('0, "with scan_en high and an idle crossbar");
+    check_shift_entry(sample_edge + 4, "after scan_en rose", "with scan_en high and an idle crossbar");
+    if (top_shifts)
+      reenter_test_mode();
 
     // both skid entries of every output filled in capture, shifted, then released
     core_edge();
@@ -328,5 +421,21 @@
     repeat (2) core_edge();
     scan_en = 1'b0;
     repeat (4) core_edge();
-    release_parked(SKID_DEPTH);
+    // The release needs the top's skid state through the shift, which only a top without chains keeps
+    if (!top_shifts)
+      release_parked(SKID_DEPTH);
+    else
+      $display("NOTE the top's registers took scan data in the shift, so the parked flits' release after it is not checked on this netlist");
+
+    // a reset asserted in test mode alone, then a flit through every port; where the top's registers shifted,
+    // its configuration needs presetn and a write as well
+    if (!top_shifts)
+      reset_in_test_mode();
+    else
+      reenter_test_mode();
+    clear_changes();
+    transfer_all();
+    check_slices(expected_flits, "after a reset in test mode alone and a transfer");
+    for (int k = 0; k < NUM_TILES; k++)
+      check(slice_changes[k] >= 1, $sformatf("out_flit slice of tile %0d never loaded after a reset in test mode alone", k));
   endtask
