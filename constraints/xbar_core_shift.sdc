@@ -71,6 +71,15 @@ set_input_delay {*}$phase0 -min 0 [get_ports scan_en]
 # gets the scan ports' share of the period.
 set_input_delay -clock test_clk -max 1000 [get_ports rst_n]
 set_input_delay -clock test_clk -min 0 [get_ports rst_n]
+# rst_n also releases the core reset synchroniser u_rst_sync, which runs on
+# shift_phase0. The generator holds phase 0 low while rst_n is low and first
+# raises it at the third test_clk edge at which rst_n is high, so no phase-0
+# edge comes at the test_clk edge that launches the release: the last one
+# came before rst_n fell, at least its minimum length earlier. The removal
+# check therefore moves back one test_clk period; recovery keeps its default
+# edge, one test_clk period after the launch, which is earlier than the real
+# one. The main bench asserts this start of phase 0 in the RTL.
+set_multicycle_path -hold 1 -from [get_ports rst_n] -to [get_pins {u_rst_sync.*/RESETN}]
 
 # FLITS
 # Each tile's slice of the flit ports is timed against that tile's phase,

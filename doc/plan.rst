@@ -265,6 +265,23 @@ tap. It clears synchronously with the core reset through its own copy, so
 it leaves reset with the rest of the core and the first four edges of every
 phase after the release of ``rst_n`` are capture edges.
 
+In shift and capture ``rst_n`` is timed against the ``test_clk`` pin. It
+also releases the core reset synchroniser ``u_rst_sync``, which runs on
+phase 0, and the timer compares that release with the phase-0 edge of the
+launching ``test_clk`` edge, about 1.1 ns after the pin (removal -533.4 ps
+at SS on the route of 0d08036). No such phase-0 edge comes: the generator
+holds phase 0 low while ``rst_n`` is low and first raises it at the third
+``test_clk`` edge at which ``rst_n`` is high, so the last phase-0 edge
+before a release came before ``rst_n`` fell, at least its minimum length
+earlier. The test modes' constraints move the removal check back one
+``test_clk`` period (``set_multicycle_path -hold 1``); recovery keeps its
+default edge, one ``test_clk`` period after the launch, which is earlier
+than the real one. The main bench asserts the premise on the RTL: a checker
+bound into the generator ends the run if phase 0 rises with ``rst_n`` high
+at fewer than three ``test_clk`` edges. With the Johnson counter reset by
+``rst_n`` instead of its synchroniser, the checker ends the run at the
+first release of ``rst_n``.
+
 Flops are swapped to the kit's scan flops after the floorplan and stitched
 by location after the first global placement. Chains stay inside their
 partition:
