@@ -194,16 +194,24 @@ core-eco: $(CORE_RESULTS)/5_2_route.odb
 CORE_ECO_ROUNDS := 3
 # Hold is repaired to this margin in ps, as after the trees.
 CORE_ECO_HOLD_MARGIN := 5
+# Slow static nets (flow/core/eco_drivers.tcl): a load this far from its
+# driver, in um along x and y, gets a repeater half-way for itself and the
+# loads of its net within the cluster distance; drivers are sized up to at
+# most this drive. The nets are routed again as in the detailed route.
+CORE_ECO_DRIVERS = ECO_DRIVERS_TCL=$(ROOT)/flow/core/eco_drivers.tcl ECO_REPEATER_CELL=BUFx4_ASAP7_75t_R \
+  ECO_REPEATER_UM=100 ECO_CLUSTER_UM=40 ECO_MAX_DRIVE=12 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  MIN_CLK_ROUTING_LAYER=M4 FASTROUTE_TCL=$(ROOT)/flow/core/fastroute.tcl \
+  ECO_ROUTE_ARGS="-or_seed 1 $(PNR_ROUTE_OPTIONS) -verbose 1" ECO_ROUTE_CALLS=3 ECO_DRIVER_ROUNDS=3
 
 $(CORE_RESULTS)/5_2_route.odb: $(CORE_RESULTS)/5_2_detail.odb \
-  $(call content_stamp,xbar_core-eco,flow/core/eco.tcl flow/core/lock_clock_cells.tcl constraints/xbar_core_impl.sdc $(ECO_HOOKS))
+  $(call content_stamp,xbar_core-eco,flow/core/eco.tcl flow/core/eco_drivers.tcl flow/core/fastroute.tcl flow/core/lock_clock_cells.tcl constraints/xbar_core_impl.sdc $(ECO_HOOKS))
 	mkdir -p $(CORE_BUILD)/reports
 	DB_IN=$(ROOT)/$< DB_OUT=$(ROOT)/$@ SLOW_LIBS="$(call CORE_CELL_LIBS,SS) $(abspath $(TILE_LIB_SLOW))" \
 	  FAST_LIBS="$(call CORE_CELL_LIBS,FF) $(abspath $(TILE_LIB_FAST))" IMPL_SDC=$(ROOT)/constraints/xbar_core_impl.sdc \
 	  LOCK_CLOCK_CELLS_TCL=$(ROOT)/flow/core/lock_clock_cells.tcl SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DONT_USE_CELLS="$(CORE_DONT_USE)" \
 	  HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) ECO_ROUNDS=$(CORE_ECO_ROUNDS) ECO_HOOKS=$(ROOT)/$(ECO_HOOKS) \
-	  REPORT_DIR=$(ROOT)/$(CORE_BUILD)/reports \
+	  $(CORE_ECO_DRIVERS) REPORT_DIR=$(ROOT)/$(CORE_BUILD)/reports \
 	  $(PNR) -threads $(CORE_ROUTE_THREADS) -no_splash -exit flow/core/eco.tcl > $(CORE_BUILD)/reports/eco.log 2>&1 \
 	  || { tail -20 $(CORE_BUILD)/reports/eco.log; exit 1; }
 

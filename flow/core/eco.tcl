@@ -1,8 +1,9 @@
 # ECO ON THE ROUTED TOP
 # Both corners, the implementation constraints that hold every mode, and
-# parasitics extracted from the routes. The repair mends slew and load, then
-# setup and hold; every round is routed and extracted again, and a round
-# that loses slack is taken back.
+# parasitics extracted from the routes. A first step mends the few slow
+# static nets; the repair then mends slew and load, then setup and hold;
+# every round is routed and extracted again, and a round that loses slack is
+# taken back.
 source $::env(ECO_HOOKS)
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -49,6 +50,19 @@ extract_for_timing before
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORT_DIR)/eco_electrical_before.rpt
+
+# SLOW STATIC NETS
+# Repeaters and stronger drivers on the few nets over their slew or load
+# limit, routed and extracted in rounds (flow/core/eco_drivers.tcl).
+source $::env(ECO_DRIVERS_TCL)
+if { $eco_driver_markers > 0 } {
+  puts "ECO: $eco_driver_markers router markers left by the driver step; the repair needs a route without shorts and was not run"
+  write_db $::env(DB_OUT)
+  exit
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORT_DIR)/eco_electrical_drivers.rpt
 
 # REPAIR
 repair_on_routes $::env(RCX_RULES) $::env(HOLD_MARGIN) $::env(ECO_ROUNDS)
