@@ -78,7 +78,9 @@ set_input_delay -clock test_clk -min 0 [get_ports rst_n]
 # came before rst_n fell, at least its minimum length earlier. The removal
 # check therefore moves back one test_clk period; recovery keeps its default
 # edge, one test_clk period after the launch, which is earlier than the real
-# one. The main bench asserts this start of phase 0 in the RTL.
+# one. The test-mode bench checks this start of phase 0 at the ports, on
+# the RTL and the netlists: every slice and scan output changes only on
+# the edges of its phase counted from it.
 set_multicycle_path -hold 1 -from [get_ports rst_n] -to [get_pins {u_rst_sync.*/RESETN}]
 
 # FLITS

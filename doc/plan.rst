@@ -276,11 +276,13 @@ before a release came before ``rst_n`` fell, at least its minimum length
 earlier. The test modes' constraints move the removal check back one
 ``test_clk`` period (``set_multicycle_path -hold 1``); recovery keeps its
 default edge, one ``test_clk`` period after the launch, which is earlier
-than the real one. The main bench asserts the premise on the RTL: a checker
-bound into the generator ends the run if phase 0 rises with ``rst_n`` high
-at fewer than three ``test_clk`` edges. With the Johnson counter reset by
-``rst_n`` instead of its synchroniser, the checker ends the run at the
-first release of ``rst_n``.
+than the real one. The test-mode bench checks the premise at the ports, on
+the RTL and on each netlist: every tile slice and scan output may change
+only on the edges of its phase counted from phase 0's first rise at edge
+n+2, and each slice's first change after the release comes at its stated
+edge. With the Johnson counter reset by ``rst_n`` instead of its
+synchroniser, phase 0 starts two edges early and the RTL run fails at the
+first slice change (tile 0 at edge 16, a phase-2 edge).
 
 Flops are swapped to the kit's scan flops after the floorplan and stitched
 by location after the first global placement. Chains stay inside their

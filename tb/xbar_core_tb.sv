@@ -1311,34 +1311,3 @@ module xbar_core_tb;
   end
 
 endmodule
-
-// PHASE-0 START AFTER rst_n
-// The test modes time rst_n into the core reset synchroniser, which runs on
-// shift_phase0, with its removal check moved back one test_clk period (see
-// the shift and capture constraints). That rests on the generator: phase 0
-// does not rise while rst_n is low, and first rises at the third test_clk
-// edge at which rst_n is high. Bound into the generator of the RTL; a netlist
-// has no instance of that module, so there the bind adds nothing.
-/* verilator coverage_off */
-module xbar_phase0_start_check (
-  input logic       test_clk,
-  input logic       rst_n,
-  input logic [3:0] shift_phase
-);
-  int high_edges = 0;   // test_clk edges up to the latest at which rst_n was high, without a low one between
-
-  always @(posedge test_clk)
-    high_edges = rst_n ? high_edges + 1 : 0;
-
-  always @(posedge shift_phase[0])
-    if (high_edges < 3)
-      $fatal(1, "shift_phase0 rose at %0t with rst_n high at only %0d test_clk edges before it, at least 3 expected",
-             $realtime, high_edges);
-endmodule
-/* verilator coverage_on */
-
-bind xbar_shift_clk_gen xbar_phase0_start_check u_phase0_start_check (
-  .test_clk    (test_clk),
-  .rst_n       (rst_n),
-  .shift_phase (shift_phase)
-);
