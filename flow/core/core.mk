@@ -191,7 +191,11 @@ $(CORE_RESULTS)/5_2_detail.odb: $(CORE_RESULTS)/5_1_grt.odb \
 .PHONY: core-eco
 core-eco: $(CORE_RESULTS)/5_2_route.odb
 
-CORE_ECO_ROUNDS := 3
+# The repair's rounds are not run. In three ECOs on routes without markers
+# most rounds went back, since their buffers did not route; a kept round
+# gained 0.1 ps of setup once, and after the slow static nets were mended
+# one cost 9.0 ps of setup for the repair's own aims (runs/core-route-7.rst).
+CORE_ECO_ROUNDS := 0
 # Hold is repaired to this margin in ps, as after the trees.
 CORE_ECO_HOLD_MARGIN := 5
 # Slow static nets (flow/core/eco_drivers.tcl): a load this far from its

@@ -65,7 +65,12 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORT_DIR)/eco_electrical_drivers.rpt
 
 # REPAIR
-repair_on_routes $::env(RCX_RULES) $::env(HOLD_MARGIN) $::env(ECO_ROUNDS)
+# ECO_ROUNDS rounds; none where it is 0.
+if { $::env(ECO_ROUNDS) > 0 } {
+  repair_on_routes $::env(RCX_RULES) $::env(HOLD_MARGIN) $::env(ECO_ROUNDS)
+} else {
+  puts "ECO: the repair's rounds are not run (ECO_ROUNDS 0)"
+}
 
 # AFTER
 extract_for_timing after
