@@ -344,6 +344,33 @@ decided something.
      - 473
      - 0 markers; DRC and LVS pass
      - 7,546.8
+   * - core-route-7, trial x1
+     - route of 0d08036
+     - ECO: drivers sized only (own session, 8 threads)
+     - -199.6 (implementation constraints)
+     - 
+     - 
+     - 
+     - 0 markers; 5 pins over slew
+     - 
+   * - core-route-7, trial x6
+     - route of 0d08036
+     - ECO: repeaters and sizing in rounds (own session, 8 threads)
+     - -206.0 (implementation constraints)
+     - 
+     - -30.3 (implementation constraints)
+     - 
+     - 0 markers; no pin over slew or load
+     - 
+   * - core-route-7
+     - 8f796ed
+     - floorplan to final, sign-off but the constraint audit
+     - -177.1 (sign-off, func SS)
+     - -36.1 (func SS, sign-off)
+     - -19.3 (FF, request banks); rst_n removal met
+     - 473
+     - 0 markers; DRC and LVS pass
+     - 7,545.5
 
 Records
 -------
@@ -411,6 +438,11 @@ Records
 * ``core-route-6.rst``: off-track wires and a second router call route the
   top without markers; the ECO on the routes, the net renaming for the
   parasitics, and the routed top's sign-off figures.
+* ``core-route-7.rst``: why the final netlist failed the test-mode gate
+  simulation (the top's chains drive the tile commands in a shift), the
+  test modes' ``rst_n`` removal moved back one ``test_clk`` period, and
+  the ECO's repeaters and stronger drivers on the slow static nets; the
+  top of 8f796ed and its sign-off figures.
 * ``release-1.rst``: release 1.0, ``make views`` and ``make signoff`` from
   a clean checkout of 5449aec; the tile's SIGNOFF PASS, the top's run
   stopped with its constraint audit unfinished, and the release runs.
