@@ -1,6 +1,6 @@
 set start [clock milliseconds]
 set check $::env(CHECK)
-if {$check ni {timing skew estimate}} { error "CHECK is timing, skew or estimate, not $check" }
+if {$check ni {timing skew estimate constraints}} { error "CHECK is timing, skew, estimate or constraints, not $check" }
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
@@ -187,6 +187,69 @@ foreach line [split $sdc_log \n] {
   }
 }
 set_propagated_clock [all_clocks]
+
+# CONSTRAINED
+# The timer's own setup checks on the layout, as read above: endpoints
+# without a timing requirement, register clock pins with no clock or with
+# several, combinational loops, and generated clocks that do not reach
+# their masters. Every line that a check prints counts against it, except
+# two kinds of unconstrained endpoint, which are listed apart: input ports
+# that drive nothing (the configuration's unread inputs), and pins whose
+# every startpoint is a scan_in port, which the functional constraints cut
+# (scan_en is held low there).
+if {$check eq "constraints"} {
+  set counts {}
+  set set_apart {}
+  foreach flag {-unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks} {
+    with_output_to_variable text { check_setup -verbose $flag }
+    set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*$}]
+    if {$flag eq "-unconstrained_endpoints" && [llength $lines]} {
+      if {![regexp {^Warning: There (are|is) (\d+) unconstrained endpoints?\.$} [lindex $lines 0] -> - total]
+          || [llength $lines] != $total + 1} {
+        error "unparsed check_setup report:\n[join [lrange $lines 0 3] \n]"
+      }
+      set kept {}
+      foreach name [lrange $lines 1 end] {
+        set name [string trim $name]
+        if {[string first / $name] < 0} {
+          set port [get_ports [exact $name]]
+          if {[get_property $port direction] eq "input"
+              && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+            lappend set_apart "$name unread input"
+            continue
+          }
+        } else {
+          set starts [get_fanin -flat -trace_arcs all -to [get_pins [exact $name]] -startpoints_only]
+          set names [lmap object $starts { get_full_name $object }]
+          if {[llength $names] && [llength [lsearch -all -not -glob $names {scan_in\[*}]] == 0} {
+            lappend set_apart "$name from scan_in only"
+            continue
+          }
+          lappend kept "$name (from [lrange $names 0 2])"
+          continue
+        }
+        lappend kept $name
+      }
+      set lines $kept
+    }
+    set channel [open $report_dir/check_setup[string map {- _} $flag].rpt w]
+    puts $channel [join $lines \n]
+    close $channel
+    lappend counts [llength $lines]
+  }
+  set channel [open $report_dir/set_apart.rpt w]
+  puts $channel [join $set_apart \n]
+  close $channel
+  set status [expr {[tcl::mathop::+ {*}$counts] == 0 ? "PASS" : "FAIL"}]
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  set line [format "%-8s %-6s %-10s %13d %8d %8d %6d %9d %-6s %7.0f" $::env(MODE) $::env(CORNER) \
+    $::env(CORE_PARASITICS) {*}$counts $status $seconds]
+  set channel [open $report_dir/summary.txt w]
+  puts $channel $line
+  close $channel
+  puts $line
+  exit [expr {$status eq "PASS" ? 0 : 2}]
+}
 
 # PHASE SKEW
 # Each register's clock arrival is taken midway between its early and late
