@@ -91,7 +91,7 @@ if [ $$status -ne 0 ]; then echo "$@: FAIL, table $(1)/summary.txt"; exit 1; fi;
 echo "$@: PASS, table $(1)/summary.txt"
 endef
 
-.PHONY: core-flat-timing core-phase-skew
+.PHONY: core-flat-timing core-phase-skew core-constraint-check
 
 # SETUP AND HOLD, EVERY MODE
 # Times in ps; WNS is the worst slack, positive where every check is met.
@@ -119,3 +119,19 @@ core-phase-skew: scripts/flat_timing.tcl
 	@$(if $(FLAT_CORE_ESTIMATE),$(flat_estimate))
 	@$(call flat_sessions,skew,$(FLAT_BUILD)/skew,$(FLAT_SKEW_SESSIONS))
 	@$(call flat_table,$(FLAT_BUILD)/skew,$(FLAT_SKEW_SESSIONS),$(FLAT_SKEW_HEADER))
+
+# CONSTRAINTS ON THE LAYOUT, EVERY MODE
+# Each mode's constraints read on the final layout without a warning, and
+# the timer's setup checks: counts of report lines for unconstrained
+# endpoints, clock pins without a clock or with several, loops and
+# generated clocks. It stands in for the sign-off's constraint audit of the
+# top, which does not finish within its time-out.
+FLAT_CONSTRAINT_SESSIONS := func_SS shift_SS capture_SS
+FLAT_CONSTRAINT_HEADER := $(shell printf '%-8s %-6s %-10s %13s %8s %8s %6s %9s %-6s %7s' mode corner parasitics \
+  unconstrained no_clock multiple loops generated status seconds)
+
+core-constraint-check: scripts/flat_timing.tcl
+	rm -rf $(FLAT_BUILD)/constraints
+	mkdir -p $(FLAT_BUILD)/constraints
+	@$(call flat_sessions,constraints,$(FLAT_BUILD)/constraints,$(FLAT_CONSTRAINT_SESSIONS))
+	@$(call flat_table,$(FLAT_BUILD)/constraints,$(FLAT_CONSTRAINT_SESSIONS),$(FLAT_CONSTRAINT_HEADER))
