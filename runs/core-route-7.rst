@@ -221,16 +221,42 @@ changed bench (8.579 mW; all six checks pass). A first power run without
 a whole tile run in the build counted the tiles at nothing (29.46 mW,
 0.455%) and is not used.
 
+Constraint audit and its stand-in
+---------------------------------
+
+The release run of the top (``runs/release-1.rst``) was stopped after
+3 h 13 min: the sign-off's constraint audit, which the sdc, constrained,
+exceptions and clocks checks need, runs the timer over each of the top's
+17,249 ports twice in each mode, and at the rates measured its shift and
+capture audits would have needed about 6.1 to 6.2 h, past their 6 h
+time-out. Those four pending rows now start with ``tool:``.
+
+Our stand-in, ``make core-constraint-check`` (a626c26, a0d7c7b), reads
+each mode's constraints on the final layout as the flat timing does (a
+warning while they are read fails) and runs the timer's setup checks. On
+the final layout of 8f796ed at SS, func, shift and capture report no
+unconstrained endpoint, no clock pin with no clock or with several, no
+loop and no generated-clock fault, once two kinds of unconstrained
+endpoint are set apart and listed: the 22 unread inputs (``apb_paddr[1:0]``,
+``apb_pwdata[31:12]``) in every mode, and in func the 106 chain-head SI
+pins, whose every startpoint is a ``scan_in`` port that the functional
+constraints cut. The sign-off may judge those SI pins otherwise: its rule
+takes a full false path for a removed bound. With the capture
+constraints' output delays taken out, the check fails (8,413
+unconstrained endpoints). It does not check the exceptions' comments or
+that each matches a path, nor the derate and limit rules of the sdc
+check; the sign-off's early run on the synthesised top, which CI runs,
+passes those (70e13fc).
+
 What stays open
 ---------------
 
 * Functional setup, -177.1 ps at SS at 1,057 endpoints, and hold, -19.3 ps
   at FF at the request banks and -7.9 ps at SI pins in the test modes;
   the repair's buffers still find no routable room near the loop.
-* The constraint audit (sdc, constrained, exceptions, clocks) of this
-  layout and its constraints was not run: it takes hours a mode. The
-  exception added in e40a55c passes the sign-off's early run on the
-  synthesised top, which CI runs.
+* The constraint audit (sdc, constrained, exceptions, clocks) of the
+  routed top does not finish within its time-out (above); our stand-in
+  passes on this layout.
 * The tile's whole sign-off with the changed bench had not been run when
   this record was written; its checks that read the bench (design,
   bench, coverage, mutants, gatesim, power) pass.

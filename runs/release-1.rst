@@ -131,10 +131,33 @@ signoff run --release
   checks passed, lock included (2 of 2 locked files equal); not
   applicable: frozen, macros, antenna, rebuilt, levels, faults; record 21
   of 21.
-* xbar_core: not run. A whole run of the top outlasts what was left of the
-  session (its constraint audit alone ran past 1 h 49 min per mode), and
-  the release bars admit no open item while ``signoff/pending`` holds the
-  top's open rows, so it would fail.
+* xbar_core: ``signoff run signoff/xbar_core.toml -j 8 --release --out
+  build/signoff/xbar_core_release`` in the working repository at 4f482d9
+  (design, flow and layout as 5449aec; the sign-off configuration with the
+  crossing entry of 0cb296f and the pending rows of 996a407), started in
+  a new session and stopped by hand after 3 h 13 min with no verdict.
+  Every check but the constraint audit's had ended:
+
+  .. code-block:: text
+
+     PASS  lock (2/2), placement, size, structure, design, grid, equiv,
+           crossings (12/12), macros, coverage, rtl, bench (17/17), lvs,
+           parasitics, corners, power (5/5), routing (6/6), ir (2/2),
+           mutants (2/2, 37 min), drc (3/3, 38 min)
+     FAIL  electrical 10 of 19, slack 53 of 69, gatesim 23 of 24: the
+           items that the pending rows hold, which the release bars count
+           as failures
+     N/A   rebuilt, frozen, antenna
+
+  The audits at SS (sdc, constrained, exceptions, clocks) had run 3 h 01
+  min: each had made its first pass over the top's 17,249 ports and
+  32.7% (func), 14.1% (shift) and 12.5% (capture) of its second. At the
+  rates measured then (79 to 87 ports a minute) shift and capture would
+  have needed about 6.1 to 6.2 h, past their 6 h time-out (patience 6),
+  and past what was left of the session, so the run was stopped. The
+  pending rows for sdc, constrained, exceptions and clocks now say so,
+  with our stand-in check (``make core-constraint-check``,
+  ``runs/core-route-7.rst``).
 
 Against the README
 ------------------
