@@ -9,10 +9,11 @@
 # driver gets one repeater half-way, and then the driver of each net over
 # its slew or load limit is sized up in place, to a stronger cell of its own
 # function and threshold voltage, or to a lower threshold voltage where no
-# stronger cell is left, in rounds until the nets meet their limits. Only the new and sized cells move in the
+# stronger cell is left, in rounds until the nets meet their limits. The
+# first round also puts a delay cell at each SI pin short of hold. Only the new and sized cells move in the
 # legalisation after it, and only their nets are routed again.
 #
-# Needs: REPORT_DIR, DONT_USE_CELLS, ECO_REPEATER_CELL, ECO_REPEATER_UM,
+# Needs: REPORT_DIR, DONT_USE_CELLS, HOLD_MARGIN, ECO_REPEATER_CELL, ECO_REPEATER_UM,
 # ECO_CLUSTER_UM, ECO_MAX_DRIVE, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER,
 # FASTROUTE_TCL, ECO_ROUTE_ARGS, ECO_ROUTE_CALLS, ECO_DRIVER_ROUNDS;
 # extract_for_timing from the ECO script; mend_route_markers from the
@@ -227,6 +228,32 @@ proc eco_driver_round { round } {
   if { $repeaters } {
     set violators [eco_limit_violators $::env(REPORT_DIR)/eco_drivers_r${round}_repeaters.rpt]
     puts "ECO drivers: round $round, $repeaters repeaters, [llength $violators] pins over their limits"
+  }
+
+  # SCAN INPUT HOLD
+  # In the first round, each SI pin short of hold by HOLD_MARGIN or more at
+  # either corner gets a delay cell of its own at its register, where its
+  # setup leaves room, as in the tree stage's hold step. The shift paths
+  # have a whole phase period, so setup rarely binds there.
+  if { $round == 1 } {
+    set delay_cell HB4xp67_ASAP7_75t_R
+    set scan_delays 0
+    foreach pin [get_pins -hierarchical */SI] {
+      set hold [get_property $pin slack_min]
+      if { $hold eq "INF" || $hold >= $::env(HOLD_MARGIN) || [get_property $pin slack_max] < 150 } {
+        continue
+      }
+      set name eco_scan_hold$scan_delays
+      set delay [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name $name]
+      set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set delay_inst [sta::sta_to_db_inst $delay]
+      $delay_inst setLocation {*}[$register getLocation]
+      $delay_inst setPlacementStatus PLACED
+      dict set sized [$delay_inst getName] new
+      puts [format "ECO drivers: round $round, delay cell %s at %s, hold %.1f ps" [$delay_inst getName] [get_full_name $pin] $hold]
+      incr scan_delays
+    }
+    puts "ECO drivers: round $round, $scan_delays scan input delays"
   }
 
   # SIZING
