@@ -54,10 +54,10 @@ Views
 Every timing view was written in a session with one corner loaded, from the
 functional constraints without driving cells, so the fast view carries the
 fast clock-to-output. The top's views come from the final layout of
-8f796ed (``runs/core-route-7.rst``): no router markers, DRC and LVS passed
+ff436ff (``runs/core-route-7.rst``): no router markers, DRC and LVS passed
 by the sign-off, no pin over its slew or load limit, and a SPEF from the
-router's extraction. The layout does not meet timing (functional setup
--177.1 ps at SS, hold -19.3 ps at FF), so the top's Liberty carries the
+router's extraction. The layout does not meet functional timing (setup
+-172.9 ps at SS, hold -20.7 ps at FF), so the top's Liberty carries the
 delays of a design that misses its period; use it for pins, loads and
 arcs, not as signed-off timing. The views of release 1.0 (5449aec) came
 from the route of 0d08036 with the ECO of 5dab6d9.
@@ -137,9 +137,9 @@ The tile is signed off. The top is routed without router markers and
 passes the sign-off's routing, DRC, LVS, grid, placement, macro,
 electrical (slew, capacitance and fanout at every corner), gate
 simulation, power and IR checks (full load VDD 0.520%, VSS 0.519% against 1.92%;
-shift windows at most 0.778% against 2.4%), but not timing: functional
-setup misses by 177.1 ps at SS, hold by up to 19.3 ps at FF at the
-request banks and by 7.9 ps at SI pins in the test modes
+shift windows at most 0.778% against 2.4%), and shift and capture timing
+at every corner, but not functional timing: setup misses by 172.9 ps at
+SS and hold by up to 20.7 ps at FF at the request banks
 (``runs/core-route-7.rst``). The final netlist passes the test-mode gate
 simulation; the bench checks, on a top with chains, what holds while the
 top's registers take scan data, and resets before each capture. The top

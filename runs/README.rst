@@ -371,6 +371,15 @@ decided something.
      - 473
      - 0 markers; DRC and LVS pass
      - 7,545.5
+   * - core-route-7, ff436ff
+     - ff436ff
+     - ECO with SI delay cells, final, sign-off but the constraint audit
+     - -172.9 (sign-off, func SS)
+     - -36.6 (func SS, sign-off)
+     - -20.7 (FF, request banks); shift and capture met
+     - 473
+     - 0 markers; DRC and LVS pass
+     - 7,547.2
 
 Records
 -------
@@ -441,8 +450,9 @@ Records
 * ``core-route-7.rst``: why the final netlist failed the test-mode gate
   simulation (the top's chains drive the tile commands in a shift), the
   test modes' ``rst_n`` removal moved back one ``test_clk`` period, and
-  the ECO's repeaters and stronger drivers on the slow static nets; the
-  top of 8f796ed and its sign-off figures.
+  the ECO's repeaters and stronger drivers on the slow static nets and
+  its SI delay cells; the tops of 8f796ed and ff436ff and their sign-off
+  figures, and the constraint audit's stand-in.
 * ``release-1.rst``: release 1.0, ``make views`` and ``make signoff`` from
   a clean checkout of 5449aec; the tile's SIGNOFF PASS, the top's run
   stopped with its constraint audit unfinished, and the release runs.

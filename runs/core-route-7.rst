@@ -221,6 +221,41 @@ changed bench (8.579 mW; all six checks pass). A first power run without
 a whole tile run in the build counted the tiles at nothing (29.46 mW,
 0.455%) and is not used.
 
+The top at ff436ff: delay cells at the SI pins
+----------------------------------------------
+
+On 8f796ed the test modes missed hold at SI pins (-7.9 ps SS, 5
+endpoints; 9 at FF); with the implementation constraints 17 SI pins
+stood under the 5 ps margin (worst -16.0 ps), each with about 9.8 ns of
+setup. The ECO's first round now puts an HB4xp67 at each such pin, at its
+register (ff436ff). Trial x7 on the route of 0d08036, then the flow in
+the same build (ECO and final only; the route is unchanged): round 1
+put 18 delay cells and 7 repeaters and sized 11 cells, 0 markers at the
+first router call; round 2 one repeater and two sizings, 0 markers; no
+pin over its limits and no SI pin under 5 ps of hold; setup -201.7 ps
+with the implementation constraints.
+
+Sign-off on that final layout, the same checks as above (25 min): every
+check passes but slack, which is open on its functional items alone.
+electrical 19 of 19 and gatesim 24 of 24 with their pending rows gone;
+DRC 0 violations (176,007 stock markers), LVS, routing, mutants 100%,
+power 98.10 mW, IR 0.520% VDD and 0.519% VSS (maps redrawn from this
+run). Slack: func setup -172.9 ps at SS (1,057 endpoints, -36.6 ns);
+func hold -14.6 / -17.2 / -20.7 ps at SS / TT / FF (request banks, 107
+endpoints at FF); shift and capture hold +10.1 / +6.8 / +0.04 ps and
+removal +365.1 / +216.0 / +133.2 ps at SS / TT / FF.
+
+Our checks on it: ``core-flat-timing`` fails as before (func setup
+-201.7 ps SS, hold -26.8 ps SS and -15.8 ps FF; shift and capture hold
+-63.2 ps SS and -35.5 ps FF at the phase-0 request-bank D pins, where
+the sign-off's shift hold on the same path is +0.04 ps at FF; the
+difference was not traced); ``core-phase-skew`` PASS (phase 0 56.9 ps
+SS, 27.6 ps FF; phases 1 to 3 at most 13.9 ps); ``core-shift-ir`` PASS
+(worst 0.778%); ``core-scan-shift`` PASS (106 chains, 47,070 bits, all
+39,535 flops known after capture); ``core-constraint-check`` PASS;
+``core-equiv`` on the final netlist EQUIVALENT; ``core-reset-x`` on both
+final netlists PASS; ``core-views`` rewrote the top's views.
+
 Constraint audit and its stand-in
 ---------------------------------
 
@@ -234,7 +269,7 @@ time-out. Those four pending rows now start with ``tool:``.
 Our stand-in, ``make core-constraint-check`` (a626c26, a0d7c7b), reads
 each mode's constraints on the final layout as the flat timing does (a
 warning while they are read fails) and runs the timer's setup checks. On
-the final layout of 8f796ed at SS, func, shift and capture report no
+the final layouts of 8f796ed and ff436ff at SS, func, shift and capture report no
 unconstrained endpoint, no clock pin with no clock or with several, no
 loop and no generated-clock fault, once two kinds of unconstrained
 endpoint are set apart and listed: the 22 unread inputs (``apb_paddr[1:0]``,
@@ -251,15 +286,15 @@ passes those (70e13fc).
 What stays open
 ---------------
 
-* Functional setup, -177.1 ps at SS at 1,057 endpoints, and hold, -19.3 ps
-  at FF at the request banks and -7.9 ps at SI pins in the test modes;
-  the repair's buffers still find no routable room near the loop.
+* Functional setup, -172.9 ps at SS at 1,057 endpoints, and hold,
+  -20.7 ps at FF at the request banks (ff436ff); the repair's buffers
+  still find no routable room near the loop, and a delay cell at the
+  request banks would take setup that the VC head paths lack.
 * The constraint audit (sdc, constrained, exceptions, clocks) of the
   routed top does not finish within its time-out (above); our stand-in
   passes on this layout.
-* The tile's whole sign-off with the changed bench had not been run when
-  this record was written; its checks that read the bench (design,
-  bench, coverage, mutants, gatesim, power) pass.
+* The tile's release run with the changed bench gives SIGNOFF PASS at
+  f9761a6 (``runs/release-1.rst``).
 * On a netlist whose top has chains the bench does not check the release
   of parked flits after a shift; it checks it on the RTL and the
   synthesised netlist.

@@ -131,6 +131,11 @@ signoff run --release
   checks passed, lock included (2 of 2 locked files equal); not
   applicable: frozen, macros, antenna, rebuilt, levels, faults; record 21
   of 21.
+* xbar_tile again, after the test-mode bench changed (c4a37f1 to 7414b0e;
+  the tile's bench is the main bench): ``signoff run
+  signoff/xbar_tile.toml -j 4 --release --out build/signoff/tile-release2``
+  in the working repository at f9761a6, 25 min: **SIGNOFF PASS**, 28
+  checks passed, lock included; record 21 of 21.
 * xbar_core: ``signoff run signoff/xbar_core.toml -j 8 --release --out
   build/signoff/xbar_core_release`` in the working repository at 4f482d9
   (design, flow and layout as 5449aec; the sign-off configuration with the
