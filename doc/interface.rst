@@ -44,7 +44,9 @@ Top-level ports
    * - ``pclk``
      - in
      - 1
-     - APB clock, 100 MHz, asynchronous to ``clk``.
+     - APB clock, 100 MHz, asynchronous to ``clk``. The design supports 80
+       to 125 MHz against ``clk`` at 1.0 GHz. The ``pclk`` cycle counts in
+       this document assume ``clk`` at 1.0 GHz.
    * - ``test_clk``
      - in
      - 1
@@ -458,7 +460,8 @@ registered copy for each group of registers. The copies fall at the first
 rising edge of ``clk`` after ``rst_n`` falls, or at the second if ``rst_n``
 falls close to that edge, and the registers, which have a synchronous reset,
 clear at the edge after that. Every register is one copy away from the
-synchroniser, so all of them enter and leave reset on the same edge.
+synchroniser, so all of them leave reset on the same edge. On entry each
+copy falls at the first or the second edge.
 
 * From the third rising edge of ``clk`` after ``rst_n`` falls until the
   core leaves reset, the core grants nothing, ignores ``req_*``, ``in_flit``
@@ -479,10 +482,11 @@ synchroniser, so all of them enter and leave reset on the same edge.
   core leaves reset, because heads are levels.
 * ``rst_n`` alone does not touch the configuration. The counts load
   ``CREDIT_INIT`` at every edge while the core is in reset, for the last
-  time at the third rising edge of ``clk`` after ``rst_n`` rises. The core's
-  copy of a write loads three or four rising edges of ``pclk`` before
-  ``apb_pready`` rises, so a write that completes shortly after the release
-  may still be in the counts:
+  time at the third rising edge of ``clk`` after ``rst_n`` rises. Three or
+  four rising edges of ``pclk``, the one at which ``apb_pready`` rises
+  included, follow the ``clk`` edge at which the core's copy of a write
+  loads, so a write that completes shortly after the release may still be
+  in the counts:
 
   * A ``CREDIT_INIT`` write whose ``apb_pready`` rises before ``rst_n``
     rises is the value that the counts start from.
@@ -502,7 +506,10 @@ synchroniser, so all of them enter and leave reset on the same edge.
 APB registers
 -------------
 
-Every access takes at least three ``pclk`` cycles. Except for ``ID``, each
+Every access takes at least three ``pclk`` cycles. An access to ``ID``
+takes three cycles and any other five or six, with ``clk`` at 1.0 GHz,
+counted from the setup phase to the cycle in which ``apb_pready`` is high.
+Except for ``ID``, each
 access crosses to ``clk`` and back, and ``apb_pready`` rises only when the
 core's copy has taken a write or given the read data. A completed write is
 therefore in effect in the core. Accesses complete while the core is in
@@ -622,4 +629,6 @@ after phase ``n-1``.
   capture, and edges 3 and 4 capture.
 * Each chain's ``scan_in`` is sampled, and its ``scan_out`` changes, on the
   phase that clocks the chain. The top-level chains use phase 0.
-* Capture uses the same clocks with ``scan_en`` low.
+* Capture uses the same clocks with ``scan_en`` low. In capture,
+  ``gnt_*``, ``out_valid`` and ``out_class`` follow the transfer rules in
+  cycles of ``shift_phase0``. ``out_flit`` is not specified in test mode.
