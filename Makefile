@@ -60,20 +60,10 @@ views: tile tile-views core-final core-views
 	  --core-chains $(CORE_BUILD)/scan_chains.json --output $(VIEWS)/scan_chains.txt
 
 # SIGN-OFF
-# Every level from a clean build, each run whole and one at a time, then the
-# own checks. Outside CI; its failures are the next work.
-LEFS_ASAP7 = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-
+# Every level from a clean build, each run whole and one at a time, then
+# every own check of both levels; fails if any of them fails. Outside CI.
 signoff: tile tile-views core
-	signoff run signoff/xbar_tile.toml -j 4 --out $(BUILD)/signoff/xbar_tile
-	$(MAKE) tile-ir-maps
-	signoff run signoff/xbar_core.toml -j 4 --out $(BUILD)/signoff/xbar_core
-	$(MAKE) core-ir-maps
-	python3 scripts/check_floorplan.py --level tile --floorplan-def $(BUILD)/xbar_tile/floorplan.def \
-	  --placed-def $(BUILD)/xbar_tile/placed.def --config flow/tile/config.mk \
-	  --synth-netlist $(BUILD)/xbar_tile/synth/xbar_tile.v --chains $(BUILD)/xbar_tile/scan_chains.json \
-	  --lef $(LEFS_ASAP7)
-	$(MAKE) tile-equiv core-reset-x tile-scan-shift
+	scripts/signoff.sh
 
 # IR MAPS
 # Drawn from the tile sign-off's ir tables at the typical corner's supply.
