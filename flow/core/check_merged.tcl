@@ -79,6 +79,7 @@ proc add_group {name pins sample} {
 set data_pins [all_registers -data_pins]
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 set groups {}
+set group_from {}
 
 # Flit inputs: four ports of every tile, at both ends of the slice.
 set names {}
@@ -122,6 +123,7 @@ set pins [all_registers -async_pins]
 add_group reset_releases $pins $pins
 
 # Everything else, so that every checked endpoint is in some group's worst.
+# The scan_en port into the retiming flops has a group of its own.
 set pins {}
 foreach pin $data_pins {
   if {[get_name $pin] eq "D" && ![string match u_allocator* [get_full_name $pin]] && ![string match u_apb_regs* [get_full_name $pin]]} {
@@ -129,6 +131,17 @@ foreach pin $data_pins {
   }
 }
 add_group other_registers $pins [spread $pins 16]
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend inputs $port
+  }
+}
+dict set group_from other_registers [concat [all_registers -clock_pins] $inputs]
+
+set pins [under $data_pins u_scan_en_retime]
+add_group scan_enable_port $pins {}
+dict set group_from scan_enable_port [get_ports scan_en]
 
 set pins {}
 foreach port [all_outputs] {
@@ -143,12 +156,18 @@ add_group other_outputs $pins [spread $pins 16]
 # functional figures there are shown but not expected.
 set not_expected {scan_inputs func}
 
+# Every mode holds scan_en at a constant, so only the merged set times the
+# scan_en port into the retiming flops. That figure is shown and left to the
+# merged set's repair.
+set merged_only {scan_enable_port}
+
 # SLACKS
 # The worst slack over all clocks at each corner, or "none" where no path
 # is checked.
-proc worst {pins delay corner} {
+proc worst {pins delay corner from} {
   set worst none
-  foreach path [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+  set start [expr {[llength $from] ? [list -from $from] : {}}]
+  foreach path [find_timing_paths {*}$start -to $pins -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq "none" || $slack < $worst} {
       set worst $slack
@@ -160,10 +179,11 @@ proc worst {pins delay corner} {
 set checks {setup max slow hold min slow setup max fast hold min fast}
 set slacks {}
 foreach {group pins sample} $groups {
+  set from [expr {[dict exists $group_from $group] ? [dict get $group_from $group] : {}}]
   foreach {check delay corner} $checks {
-    dict set slacks $group (worst) $check,$corner [worst $pins $delay $corner]
+    dict set slacks $group (worst) $check,$corner [worst $pins $delay $corner $from]
     foreach pin $sample {
-      dict set slacks $group [get_full_name $pin] $check,$corner [worst $pin $delay $corner]
+      dict set slacks $group [get_full_name $pin] $check,$corner [worst $pin $delay $corner $from]
     }
   }
 }
@@ -233,6 +253,9 @@ foreach {group pins sample} $groups {
       if {$merged eq "none" && $expected eq "none"} {
         set status ok
         set diff ""
+      } elseif {$group in $merged_only && $expected eq "none"} {
+        set status "ok (merged only)"
+        set diff ""
       } elseif {$merged eq "none" || $expected eq "none"} {
         set status MISMATCH
         set diff ""
@@ -241,7 +264,7 @@ foreach {group pins sample} $groups {
         set status [expr {$merged - $expected <= $optimism && $expected - $merged <= $pessimism ? "ok" : "MISMATCH"}]
       }
       incr figures
-      if {$status ne "ok"} {
+      if {![string match ok* $status]} {
         incr mismatches
       }
       puts [append line [format " %10s %7s %s" [show $expected] $diff $status]]
