@@ -6,7 +6,7 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 create_clock -name test_clk -period 2500 [get_ports test_clk]
 
 # The shift phases are test_clk divided by four, defined at the buffers after
-# the Johnson counter and rising 2.5 ns apart.
+# the generator's phase flops and rising 2.5 ns apart.
 create_generated_clock -name shift_phase0 -source [get_ports test_clk] -edges {1 5 9} \
   [get_pins {u_shift_clk_gen.g_phase\[0\].u_phase_buf.u_buf/Y}]
 create_generated_clock -name shift_phase1 -source [get_ports test_clk] -edges {3 7 11} \

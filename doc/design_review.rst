@@ -136,9 +136,13 @@ Second round
        and VC1 with such heads and VC0 is refilled. The lowest-numbered VC
        rule picks VC0 at every grant, so VC1 and the flits behind it starve.
      - major
-     - The VC is chosen by a round robin per input whose pointer moves past
-       the granted VC.
-     - Bench run ``vc_pair``.
+     - The VC is chosen by a served bit per VC: the lowest-numbered VC of
+       the head whose bit is clear, or the lowest if all are set, which
+       clears the others. Matches to other outputs do not move the choice,
+       and a head is granted within seven matches of its input, output and
+       class.
+     - Bench run ``vc_pair`` with its ``vc_starve`` cases, and the bench's seven-match
+       bound in every run.
    * - R2-2
      - ``SKID_DEPTH`` 1, a class-1 flit parked at output 3 with no class-1
        credit coming, and the control class at a count of 1. Its low bit

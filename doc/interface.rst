@@ -268,8 +268,9 @@ Rules for the output port:
   several cycles.
 * The port never returns more credits of a class than ``CREDIT_INIT`` of that
   class plus the flits of that class that it has received since ``rst_n``
-  was released. A credit for a place that a flit took is returned no
-  earlier than the cycle after that flit's ``out_valid``.
+  was released. Within this bound it may return credits for places that no
+  flit took. A credit for a place that a flit took is returned no earlier
+  than the cycle after that flit's ``out_valid``.
 
 Allocation
 ----------
@@ -312,14 +313,14 @@ class, a current data class ``wrr_class[o]`` (1 to 3) and a turn count
 Per-input accept
 ~~~~~~~~~~~~~~~~
 
-Each input has an accept pointer ``acc_ptr[i]`` (0 to 15) and a VC pointer
-``vc_ptr[i]`` (0 to 3).
+Each input has an accept pointer ``acc_ptr[i]`` (0 to 15) and a served bit
+``served[i][v]`` for each VC.
 
 1. Input ``i`` accepts the first output offering to it in the order
    ``acc_ptr[i]``, ``acc_ptr[i]+1``, ... modulo 16. This is the match.
-2. The granted VC is the first live VC of input ``i`` in the order
-   ``vc_ptr[i]``, ``vc_ptr[i]+1``, ... modulo 4 whose head holds the matched
-   output and class.
+2. Of the live VCs of input ``i`` whose heads hold the matched output and
+   class, the granted VC is the lowest-numbered one whose served bit is
+   clear, or the lowest-numbered one if every one of them has it set.
 
 An offer that is not accepted changes no state.
 
@@ -332,7 +333,9 @@ end of cycle A:
 * ``rr_ptr[o][c]`` becomes ``i+1`` modulo 16. The pointers of the other
   classes do not move.
 * ``acc_ptr[i]`` becomes ``o+1`` modulo 16.
-* ``vc_ptr[i]`` becomes ``v+1`` modulo 4.
+* ``served[i][v]`` is set. If every live VC of input ``i`` with a head for
+  ``o`` and ``c`` had its served bit set, the bits of the others of them are
+  cleared. The bits of the other VCs do not change.
 * For a data class, let ``n`` be ``wrr_count[o]+1`` if ``c`` equals
   ``wrr_class[o]``, and 1 otherwise. If ``n`` is at least
   ``WRR_WEIGHT[o].class_c + 1``, then ``wrr_class[o]`` becomes the class after
@@ -340,25 +343,29 @@ end of cycle A:
   ``wrr_class[o]`` becomes ``c`` and ``wrr_count[o]`` becomes ``n``. A
   control-class match leaves both unchanged.
 
-After ``rst_n`` every pointer and count is 0 and ``wrr_class`` is 1.
+After ``rst_n`` every pointer, count and served bit is 0 and ``wrr_class``
+is 1.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Two outputs offering to one input: the accept pointer decides, as above.
   The other output grants nothing that cycle.
-* Two VCs of one input with the same output and class: they count as one
-  request bit. The VC pointer picks one. Because the granted match is masked
-  in the next cycle and the granted VC in the two cycles after it, the other
-  VC can be granted from cycle A+2 on, and the VC pointer alternates between
-  VCs that keep matching.
+* Two or more VCs of one input with the same output and class: they count
+  as one request bit. The served bits pick one. Because the granted match is
+  masked in the next cycle and the granted VC in the two cycles after it,
+  another VC can be granted from cycle A+2 on, and VCs that keep matching
+  are granted in turn, whatever the input's matches to other outputs and
+  classes. A head is granted at the latest at the seventh match of its
+  input, output and class that is made while it is live.
 * A VC whose head is granted is never granted again on the same head.
 
 Credits
 -------
 
-Each output and class has a signed credit count. It is held at
-``CREDIT_INIT[c]`` while the core is in reset. Each cycle the count changes
+Each output and class has a signed credit count, from -1 to 126 (twice the
+largest ``CREDIT_INIT``, which the bound on returned credits allows). It is
+held at ``CREDIT_INIT[c]`` while the core is in reset. Each cycle the count changes
 by +1 for a registered ``credit_return`` pulse and by -1 for a match of that
 output and class made in the cycle before. A ``credit_return`` pulse is
 registered at the end of the cycle in which it arrives and counts in the
@@ -451,7 +458,8 @@ Resets
        retiming, shift-clock generator. Also the port rows' VC queues,
        output buffers and credit state.
    * - ``presetn``
-     - 4 cycles of ``pclk``, with ``clk`` running.
+     - 4 cycles of ``pclk``, with ``clk`` running at 1.0 GHz, which covers
+       the four ``clk`` edges of its entry into the core.
      - APB registers, both halves of the configuration crossing, and the
        core's copy of the configuration.
 
@@ -496,9 +504,22 @@ copy falls at the first or the second edge.
   * For a write whose ``apb_pready`` rises between these two points, the
     counts may start from either value.
 
+* ``presetn`` reaches the core's copy of the configuration through a
+  two-flop synchroniser on ``clk``, for its fall as for its rise. The copy
+  takes its reset values at the third or the fourth rising edge of ``clk``
+  after ``presetn`` falls, every register at the same edge, and loads no
+  write before the third or the fourth rising edge of ``clk`` after
+  ``presetn`` rises.
 * ``presetn`` alone returns the configuration to its reset values while
-  traffic goes on. The counts keep their values, and new weights and
-  ``GRANT_EN`` = 1 apply from the cycle in which the reset reaches the core.
+  traffic goes on. The counts keep their values, and weights 0 and
+  ``GRANT_EN`` = 1 apply from the cycle after the edge at which the copy
+  takes its reset values.
+* When ``presetn`` falls before the counts' last load after a release of
+  ``rst_n``, the counts start from the reset value of ``CREDIT_INIT`` if
+  that load comes at the fifth or a later rising edge of ``clk`` after
+  ``presetn`` falls, from the value written before if it comes earlier
+  than the fourth, and from either at the fourth. All counts of a class
+  start from the same value.
 * While ``presetn`` is low the APB slave accepts no transfer:
   ``apb_pready`` stays low. A transfer that starts in the first cycle after
   the release completes once the slave is out of reset.
@@ -559,9 +580,9 @@ and reads 0.
      - ``CREDIT_COUNT[o][c]``
      - RO
      - 
-     - Bits 6:0: the credit count in two's complement, sampled on ``clk``
-       during the read. Bits 31:7 read 0. While the core is in reset it
-       reads ``CREDIT_INIT[c]``.
+     - Bits 7:0: the credit count in two's complement, -1 to 126, sampled
+       on ``clk`` during the read. Bits 31:8 read 0. While the core is in
+       reset it reads ``CREDIT_INIT[c]``.
    * - 0x300 + 4o
      - ``SKID_STATUS[o]``
      - RO
@@ -606,15 +627,16 @@ after phase ``n-1``.
        for them
 
 * ``rst_n`` is timed as a synchronous input to ``test_clk`` in test mode.
-  The phases stand still while it is low. If it rises before rising edge n
-  of ``test_clk``, ``shift_phase0`` first rises at edge n+2, and phases 1, 2
-  and 3 follow at edges n+3, n+4 and n+5. ``rst_n`` must stay high through
-  shift and capture.
+  No phase rises while it is low: the phases that are high fall at the first
+  rising edge of ``test_clk`` after it falls, and all four then stay low. If
+  it rises before rising edge n of ``test_clk``, ``shift_phase0`` first
+  rises at edge n+2, and phases 1, 2 and 3 follow at edges n+3, n+4 and n+5.
+  ``rst_n`` must stay high through shift and capture.
 * The core reset runs on phase 0. Counting phase-0 edges from the release of
   ``rst_n``, the synchroniser releases at edge 2, the reset copies at edge 3,
-  and the core leaves reset at edge 4. Because the phases stand still, a
-  reset asserted in test mode alone reaches the copies only at edge 1, and
-  the registers then clear at edges 2 and 3.
+  and the core leaves reset at edge 4. Because no phase rises while
+  ``rst_n`` is low, a reset asserted in test mode alone reaches the copies
+  only at edge 1, and the registers then clear at edges 2 and 3.
 * ``scan_en`` is sampled by ``shift_phase0``, and reaches the flops of phases
   1, 2 and 3 at their next rising edge after that, in that order. A value
   sampled at phase-0 edge k, from edge 4 on, therefore governs edge k+1 of

@@ -110,13 +110,14 @@ Request tracker (``xbar_req_tracker``)
 
 Allocator (``xbar_allocator``)
   One scheduler per output and one acceptor per input, with round-robin
-  pointers, the weighted round robin of the data classes and the VC round
-  robin of each input. It is the only loop of the design that must settle
+  pointers, the weighted round robin of the data classes and the VC served
+  bits of each input. It is the only loop of the design that must settle
   in one cycle.
 
 Credit counters (``xbar_credit``)
-  One half per channel, beside the credit pins. Signed counts per output
-  and class, with the stop and low bits registered from the next count.
+  One half per channel, beside the credit pins. Counts per output and class
+  from -1 to 126 (twice the largest ``CREDIT_INIT``), held plus one in seven
+  bits, with the stop and low bits registered from the next count.
 
 Flit control (``xbar_flit_ctrl``)
   One half per channel (outputs 0 to 7 north, 8 to 15 south). It carries
@@ -128,11 +129,13 @@ APB registers (``xbar_apb_regs``)
   An APB3 slave on ``pclk``. Every access but ``ID`` crosses to ``clk`` by a
   request and acknowledge handshake with the address and data held in
   registers, and completes when the ``clk`` side has acted. The ``clk``
-  half and the configuration copy are reset by ``presetn`` synchronised
-  into ``clk``.
+  half and the configuration copy are reset by ``presetn`` through a
+  two-flop synchroniser on ``clk``, for its assertion as for its release.
 
 Shift-clock generator (``xbar_shift_clk_gen``)
-  A two-bit Johnson counter on ``test_clk`` gives the four phases.
+  Four flops on ``test_clk`` give the four phases: a two-bit Johnson count
+  for phases 0 and 1, and phases 2 and 3 one edge behind phases 1 and 2.
+  All four clear to low, so a reset lowers phases and never raises one.
 
 ``scan_en`` retiming (``xbar_scan_en_retime``)
   One flop per phase group at the top level (``u_scan_en_retime0`` to
@@ -157,9 +160,11 @@ Where the plan was changed
   chains of about 360, within 10% of the tile's 371.
 * The outline and the scan chains follow the measured sizes, not the first
   estimates, as the Floorplan and Test mode sections give.
-* The VC of a match is chosen by a round robin per input, not as the lowest
-  matching VC, so that two VCs of one input with the same output and class
-  are served in turn.
+* The VC of a match is chosen by a served bit per VC, not as the lowest
+  matching VC or by one pointer per input, so that VCs of one input with the
+  same output and class are served in turn whatever the input's matches to
+  other outputs, and a head is granted within seven matches of its input,
+  output and class.
 * While the skid of an output is full, a class with one credit left is also
   allowed when the output made no match of it in the cycle before, because
   its count is then exact.
@@ -192,8 +197,11 @@ asynchronous to one another.
    * - ``rst_n`` into ``test_clk``
      - reset synchroniser
      - ``u_shift_clk_gen``
-   * - ``presetn`` into ``pclk`` and into ``clk``
-     - reset synchronisers
+   * - ``presetn`` into ``pclk``
+     - reset synchroniser
+     - ``u_apb_regs``
+   * - ``presetn`` into ``clk``
+     - two-flop synchroniser for both edges
      - ``u_apb_regs``
    * - APB request to ``clk``, acknowledge to ``pclk``
      - two-flop synchronisers
@@ -242,14 +250,17 @@ follow the units and, in the allocation loop, groups of four outputs:
    * - ``u_rst_copy_scan_en0`` to ``u_rst_copy_scan_en3``
      - the ``scan_en`` retiming flop of each phase group
 
-``presetn`` keeps its own synchroniser into ``clk`` without copies. It clears
-only the configuration copy and the crossing's ``clk`` half.
+``presetn`` reaches ``clk`` through its own two-flop synchroniser, without
+copies and without an asynchronous clear, because the configuration copy
+and the crossing's ``clk`` half keep running while it asserts: each of their
+flops then sees a synchronous reset, and all of them take it at one edge.
+It clears only those.
 
 Test mode and scan
 ------------------
 
-The shift-clock generator divides ``test_clk`` by four with a two-bit Johnson
-counter. Its outputs pass through clock buffers (``xbar_clock_buf``), where
+The shift-clock generator divides ``test_clk`` by four with four phase
+flops. Its outputs pass through clock buffers (``xbar_clock_buf``), where
 the constraints define ``shift_phase0`` to ``shift_phase3``. Phase 0 clocks
 the top and ``u_tile0``/``u_tile1``, and each later phase two more tiles, so
 the package sees a quarter of the shift current at each edge.
@@ -280,9 +291,7 @@ than the real one. The test-mode bench checks the premise at the ports, on
 the RTL and on each netlist: every tile slice and scan output may change
 only on the edges of its phase counted from phase 0's first rise at edge
 n+2, and each slice's first change after the release comes at its stated
-edge. With the Johnson counter reset by ``rst_n`` instead of its
-synchroniser, phase 0 starts two edges early and the RTL run fails at the
-first slice change (tile 0 at edge 16, a phase-2 edge).
+edge.
 
 Flops are swapped to the kit's scan flops after the floorplan and stitched
 by location after the first global placement. Chains stay inside their
@@ -305,8 +314,9 @@ partition:
      - 3,600
      - 360
 
-The non-scan flops are the two-flop reset synchronisers, the core reset's
-copies, the Johnson counter and the four ``scan_en`` retiming flops. They hold
+The non-scan flops are the two-flop reset synchronisers (``presetn``'s into
+``clk`` among them), the core reset's copies, the generator's phase flops
+and the four ``scan_en`` retiming flops. They hold
 no state that a test needs to load. All 106 chains shift together
 and the longest sets the load time, so the top's chains are kept within 10%
 of the tile's.

@@ -6,6 +6,8 @@ package xbar_ref_model_pkg;
   localparam int NUM_VC_HEADS = NUM_PORTS * NUM_VCS;
   localparam int PIPE_SLOTS   = 8;                 // matches in flight per output, by cycle modulo 8
   localparam int NEVER        = 32'h3fff_ffff;
+  localparam int COUNT_MIN    = -1;                // credit count range
+  localparam int COUNT_MAX    = 126;
 
   // RESET LATENCIES
   // Counted in rising edges of clk after rst_n changes. The outputs fall at
@@ -161,7 +163,7 @@ package xbar_ref_model_pkg;
     int events_applied;                           // configuration events taken, kept for the testbench
     int cycle;
     string error;
-    bit [127:0] read_seen;                        // values of the register under read, over its window
+    bit [255:0] read_seen;                        // values of the register under read, over its window
 
     // REQUEST REGISTERS
     bit head_valid [NUM_PORTS][NUM_VCS];
@@ -180,7 +182,7 @@ package xbar_ref_model_pkg;
     // SCHEDULER STATE
     int rr_ptr    [NUM_PORTS][NUM_CLASSES];
     int acc_ptr   [NUM_PORTS];
-    int vc_ptr    [NUM_PORTS];
+    bit served    [NUM_PORTS][NUM_VCS];
     int wrr_class [NUM_PORTS];
     int wrr_count [NUM_PORTS];
 
@@ -250,7 +252,7 @@ package xbar_ref_model_pkg;
         if (in_match_valid[p] != other.in_match_valid[p] || in_match_output[p] != other.in_match_output[p]
             || in_match_class[p] != other.in_match_class[p] || out_match_valid[p] != other.out_match_valid[p]
             || out_match_class[p] != other.out_match_class[p] || acc_ptr[p] != other.acc_ptr[p]
-            || vc_ptr[p] != other.vc_ptr[p] || wrr_class[p] != other.wrr_class[p]
+            || wrr_class[p] != other.wrr_class[p]
             || wrr_count[p] != other.wrr_count[p] || gnt_valid_q[p] != other.gnt_valid_q[p]
             || gnt_vc_q[p] != other.gnt_vc_q[p] || out_valid_q[p] != other.out_valid_q[p]
             || out_class_q[p] != other.out_class_q[p] || out_flit_q[p] != other.out_flit_q[p])
@@ -258,7 +260,7 @@ package xbar_ref_model_pkg;
         for (int v = 0; v < NUM_VCS; v++)
           if (head_valid[p][v] != other.head_valid[p][v] || head_dest[p][v] != other.head_dest[p][v]
               || head_class[p][v] != other.head_class[p][v] || vc_grant_d1[p][v] != other.vc_grant_d1[p][v]
-              || vc_grant_d2[p][v] != other.vc_grant_d2[p][v])
+              || vc_grant_d2[p][v] != other.vc_grant_d2[p][v] || served[p][v] != other.served[p][v])
             return 0;
         for (int c = 0; c < NUM_CLASSES; c++)
           if (weight[p][c] != other.weight[p][c] || rr_ptr[p][c] != other.rr_ptr[p][c]
@@ -351,7 +353,8 @@ package xbar_ref_model_pkg;
         out_match_valid[p] = 0;
         out_match_class[p] = 0;
         acc_ptr[p]   = 0;
-        vc_ptr[p]    = 0;
+        for (int v = 0; v < NUM_VCS; v++)
+          served[p][v] = 0;
         wrr_class[p] = 1;
         wrr_count[p] = 0;
         gnt_valid_q[p] = 0;
@@ -417,6 +420,20 @@ package xbar_ref_model_pkg;
         error = $sformatf("model: %0d waiting flits for the credit of output %0d class %0d", found, o, c);
     endfunction
 
+    // Served bits of the VCs that held the matched output and class
+    function void served_update(int i, int granted, bit contender [NUM_VCS]);
+      bit all_served;
+      all_served = 1;
+      for (int v = 0; v < NUM_VCS; v++)
+        if (contender[v] && !served[i][v])
+          all_served = 0;
+      for (int v = 0; v < NUM_VCS; v++)
+        if (v == granted)
+          served[i][v] = 1;
+        else if (contender[v] && all_served)
+          served[i][v] = 0;
+    endfunction
+
     // ONE CLOCK EDGE: the arguments are the inputs of the cycle that the edge ends
     function void step(bit rst_n,
                        logic [NUM_VC_HEADS-1:0] req_valid,
@@ -432,6 +449,7 @@ package xbar_ref_model_pkg;
       int match_class [NUM_PORTS];
       int match_vc [NUM_PORTS];
       bit live [NUM_PORTS][NUM_VCS];
+      bit contender [NUM_PORTS][NUM_VCS];
       int count_next [NUM_PORTS][NUM_CLASSES];
 
       // reset held, once the functional edges after the fall are spent
@@ -471,6 +489,8 @@ package xbar_ref_model_pkg;
             pipe_elig[o][slot] = (count[o][c] + int'(credit_reg[o][c]) >= 1) ? cycle + 3 : NEVER;
           end
           count_next[o][c] = count[o][c] + int'(credit_reg[o][c]) - last_match;
+          if ((count_next[o][c] < COUNT_MIN || count_next[o][c] > COUNT_MAX) && error == "")
+            error = $sformatf("model: credit count of output %0d class %0d reaches %0d", o, c, count_next[o][c]);
         end
 
       // request bits and per-output offers
@@ -543,19 +563,22 @@ package xbar_ref_model_pkg;
             break;
           end
         end
+        for (int v = 0; v < NUM_VCS; v++)
+          contender[i][v] = match_valid[i] && live[i][v] && head_dest[i][v] == match_output[i]
+                         && head_class[i][v] == match_class[i];
         if (match_valid[i]) begin
-          bit found;
-          found = 0;
-          for (int k = 0; k < NUM_VCS; k++) begin
-            int v;
-            v = (vc_ptr[i] + k) % NUM_VCS;
-            if (live[i][v] && head_dest[i][v] == match_output[i] && head_class[i][v] == match_class[i]) begin
-              match_vc[i] = v;
-              found = 1;
-              break;
+          int first_any;
+          int first_clear;
+          first_any   = -1;
+          first_clear = -1;
+          for (int v = NUM_VCS - 1; v >= 0; v--)
+            if (contender[i][v]) begin
+              first_any = v;
+              if (!served[i][v])
+                first_clear = v;
             end
-          end
-          if (!found && error == "")
+          match_vc[i] = (first_clear >= 0) ? first_clear : first_any;
+          if (first_any < 0 && error == "")
             error = $sformatf("model: no VC of input %0d for its match", i);
         end
       end
@@ -649,7 +672,7 @@ package xbar_ref_model_pkg;
           out_match_class[o] = c;
           rr_ptr[o][c] = (i + 1) % NUM_PORTS;
           acc_ptr[i]   = (o + 1) % NUM_PORTS;
-          vc_ptr[i]    = (match_vc[i] + 1) % NUM_VCS;
+          served_update(i, match_vc[i], contender[i]);
           if (c != 0) begin
             int n;
             n = (c == wrr_class[o]) ? wrr_count[o] + 1 : 1;

@@ -62,7 +62,7 @@ module xbar_apb_regs import xbar_pkg::*; (
   logic [1:0]                   class_index;
   logic [PORT_BITS-1:0]         port_index;
   logic [PORT_BITS+1:0]         count_index;                 // 4*o + c
-  logic [CREDIT_COUNT_BITS-1:0] count_value;
+  logic [CREDIT_FIELD_BITS-1:0] count_value;
 
   // RESETS
   xbar_reset_sync u_preset_sync_pclk (
@@ -71,10 +71,12 @@ module xbar_apb_regs import xbar_pkg::*; (
     .rst_n_sync (preset_n_pclk)
   );
 
-  xbar_reset_sync u_preset_sync_clk (
-    .clk        (clk),
-    .rst_n      (presetn),
-    .rst_n_sync (preset_n_clk)
+  // The configuration copy and the acknowledge keep running while presetn
+  // asserts, so on clk both edges of presetn pass a two-flop synchroniser.
+  xbar_sync u_preset_sync_clk (
+    .clk (clk),
+    .d   (presetn),
+    .q   (preset_n_clk)
   );
 
   // ADDRESS DECODE
@@ -163,7 +165,9 @@ module xbar_apb_regs import xbar_pkg::*; (
   end
 
   // READ DATA
-  assign count_value = core_rst_n ? credit_count[count_index*CREDIT_COUNT_BITS +: CREDIT_COUNT_BITS] : CREDIT_COUNT_BITS'(cfg_credit_init[class_index*CREDIT_INIT_BITS +: CREDIT_INIT_BITS]);
+  // The counts are held plus one.
+  assign count_value = core_rst_n ? CREDIT_FIELD_BITS'(credit_count[count_index*CREDIT_COUNT_BITS +: CREDIT_COUNT_BITS]) - 1'b1
+                                  : CREDIT_FIELD_BITS'(cfg_credit_init[class_index*CREDIT_INIT_BITS +: CREDIT_INIT_BITS]);
 
   always_comb begin
     read_value = '0;
@@ -180,7 +184,7 @@ module xbar_apb_regs import xbar_pkg::*; (
       read_value = cfg_wrr_weight[port_index*DATA_BITS +: DATA_BITS];
     end
     if (select_count) begin
-      read_value[CREDIT_COUNT_BITS-1:0] = count_value;
+      read_value[CREDIT_FIELD_BITS-1:0] = count_value;
     end
     if (select_skid && core_rst_n) begin
       read_value[1:0] = skid_occupied[port_index*2 +: 2];

@@ -16,11 +16,10 @@ module xbar_credit import xbar_pkg::*; #(
 );
 
   localparam int COUNTERS = HALF_PORTS * NUM_CLASSES;
-  localparam int SIGN = CREDIT_COUNT_BITS - 1;
 
   logic [COUNTERS-1:0]                        credit_pulse;   // credit_return, registered
   logic [COUNTERS-1:0]                        spend;
-  logic [COUNTERS-1:0][CREDIT_COUNT_BITS-1:0] count;
+  logic [COUNTERS-1:0][CREDIT_COUNT_BITS-1:0] count;          // credit count + 1
   logic [COUNTERS-1:0][CREDIT_COUNT_BITS-1:0] count_next;
   logic [COUNTERS-1:0]                        stop_next;
   logic [COUNTERS-1:0]                        low_next;
@@ -36,8 +35,10 @@ module xbar_credit import xbar_pkg::*; #(
   end
 
   // COUNTERS
-  // Counts are two's complement and never fall below -1. They follow
-  // CREDIT_INIT for as long as the core is in reset.
+  // A count never falls below -1 and returns within the credit bound take it
+  // up to 126, so each count is held plus one in seven bits: 0 is -1, 1 is
+  // 0 and 2 is 1. Counts follow CREDIT_INIT for as long as the core is in
+  // reset.
   always_comb begin
     for (int out_port = 0; out_port < HALF_PORTS; out_port++) begin
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
@@ -49,12 +50,12 @@ module xbar_credit import xbar_pkg::*; #(
   always_comb begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
       if (!core_rst_n) begin
-        count_next[counter] = {1'b0, cfg_credit_init[(counter % NUM_CLASSES)*CREDIT_INIT_BITS +: CREDIT_INIT_BITS]};
+        count_next[counter] = CREDIT_COUNT_BITS'(cfg_credit_init[(counter % NUM_CLASSES)*CREDIT_INIT_BITS +: CREDIT_INIT_BITS]) + 1'b1;
       end else begin
         count_next[counter] = count[counter] + CREDIT_COUNT_BITS'(credit_pulse[counter]) - CREDIT_COUNT_BITS'(spend[counter]);
       end
-      stop_next[counter] = count_next[counter][SIGN] || (count_next[counter] == '0);
-      low_next[counter] = count_next[counter][SIGN] || (count_next[counter][SIGN:1] == '0);
+      stop_next[counter] = count_next[counter] < CREDIT_COUNT_BITS'(2);
+      low_next[counter] = count_next[counter] < CREDIT_COUNT_BITS'(3);
     end
   end
 
@@ -67,12 +68,12 @@ module xbar_credit import xbar_pkg::*; #(
   assign credit_count = count;
 
   // MATCH CLASSIFICATION
-  // With stop set the count is 0 or below, so a clear sign bit means exactly 0.
+  // With stop set the count is 0 or -1, and a pulse brings a count of 0 to 1.
   always_comb begin
     for (int out_port = 0; out_port < HALF_PORTS; out_port++) begin
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         has_credit[out_port][class_index] = !credit_stop[out_port*NUM_CLASSES + class_index]
-                                            || (credit_pulse[out_port*NUM_CLASSES + class_index] && !count[out_port*NUM_CLASSES + class_index][SIGN]);
+                                            || (credit_pulse[out_port*NUM_CLASSES + class_index] && (count[out_port*NUM_CLASSES + class_index] != '0));
       end
       match_credited[out_port] = has_credit[out_port][match_class[out_port*CLASS_BITS +: CLASS_BITS]];
     end
@@ -80,7 +81,7 @@ module xbar_credit import xbar_pkg::*; #(
 
   always_comb begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
-      credit_waiting[counter] = credit_pulse[counter] && count[counter][SIGN];
+      credit_waiting[counter] = credit_pulse[counter] && (count[counter] == '0);
     end
   end
 
@@ -93,7 +94,9 @@ module xbar_credit import xbar_pkg::*; #(
   always_ff @(posedge clk) if (!core_rst_n) checks_armed <= 1'b1;
   for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_check
     count_at_least_minus_one: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
-      !count[counter][SIGN] || (count[counter] == '1));
+      !((count[counter] == '0) && spend[counter] && !credit_pulse[counter]));
+    count_within_bound: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
+      !((count[counter] == '1) && credit_pulse[counter] && !spend[counter]));
   end
 `endif
 

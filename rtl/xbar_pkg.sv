@@ -15,9 +15,11 @@ package xbar_pkg;
   // Skid entries per output and tile (1 or 2)
   localparam int SKID_DEPTH  = 2;
 
-  // Credit counts are signed and never fall below -1
+  // Credit counts run from -1 to twice the largest CREDIT_INIT and are kept
+  // biased by one, so seven bits hold them; CREDIT_COUNT reads them signed
   localparam int CREDIT_INIT_BITS  = 6;
   localparam int CREDIT_COUNT_BITS = 7;
+  localparam int CREDIT_FIELD_BITS = 8;
   localparam int CREDIT_INIT_RESET = 16;
 
   localparam int WEIGHT_BITS = 4;

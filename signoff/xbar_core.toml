@@ -177,7 +177,9 @@ reason = "Loaded on the clk side before the acknowledge toggles; read_hold takes
 # Resets assert asynchronously and are released through two-flop reset
 # synchronisers, one for each clock that they reach. In the test modes rst_n
 # is an input timed to test_clk, so its entry holds in the functional mode
-# only; presetn stays asynchronous in every mode.
+# only; presetn stays asynchronous in every mode. Into clk presetn passes a
+# plain two-flop synchroniser for its assertion as well as its release,
+# because the flops that it resets there keep running while it asserts.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -187,7 +189,7 @@ reason = "Asynchronous assertion, release through the core's reset synchroniser 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-reason = "Asynchronous assertion, release through one reset synchroniser on pclk and one on clk."
+reason = "Into pclk: asynchronous assertion, release through a reset synchroniser. Into clk: assertion and release both through a two-flop synchroniser, since the configuration copy and the crossing's acknowledge keep running while presetn asserts and take it as a synchronous reset."
 
 # The functional mode cuts every path from scan_in (see its SDC), so the
 # check takes the ports as asynchronous. The top's own chains start at scan

@@ -18,7 +18,8 @@ package xbar_bench_pkg;
   localparam int  PRESET_MIN_CYCLES  = 4;
   localparam int  OUT_FLIT_SETTLE    = 4;        // cycles after rst_n falls in which out_flit may still change
   localparam int  CREDIT_INIT_ACK_EDGES = 4;     // pclk edges after the core leaves reset that bound the CREDIT_INIT window
-  localparam real PRESET_REACH_NS    = PRESET_MIN_CYCLES * PCLK_PERIOD;
+  localparam int  PRESET_SYNC_EDGES  = 3;        // clk edge after presetn changes at which the core's copy follows
+  localparam int  PASSED_OVER_LIMIT  = 6;        // matches of a live head's input, output and class that may pass it over
   localparam real WATCHDOG_NS        = 400_000.0;
   localparam real NOT_YET            = 1.0e30;
 
@@ -113,6 +114,13 @@ package xbar_bench_pkg;
     int                   head_id [HEADS];
     logic [HEADS-1:0]     req_valid_d1 = '0;
     logic [HEADS-1:0]     req_valid_d2 = '0;
+    logic [HEADS*PORT_BITS-1:0]  req_dest_d1  = '0;
+    logic [HEADS*PORT_BITS-1:0]  req_dest_d2  = '0;
+    logic [HEADS*CLASS_BITS-1:0] req_class_d1 = '0;
+    logic [HEADS*CLASS_BITS-1:0] req_class_d2 = '0;
+    bit                   served [HEADS];          // the core's served bits, rebuilt from the grants
+    int                   passed_over [HEADS];
+    int                   passed_over_max = 0;
     int                   next_id = 1;
 
     int gen_mode [NUM_PORTS];
@@ -127,6 +135,7 @@ package xbar_bench_pkg;
     int drain_rate [OUTPUT_CLASSES];               // per 1024 cycles, 1024 is prompt
     int buffer_fill [OUTPUT_CLASSES];
     int credit_owed [OUTPUT_CLASSES];
+    int credit_unused [OUTPUT_CLASSES];            // credits returned for places that no flit took
     int capacity [NUM_CLASSES];
 
     // SCOREBOARD AND CREDIT LEDGER
@@ -167,7 +176,11 @@ package xbar_bench_pkg;
     bit          read_open = 0;
     real         read_t0 = 0.0;
     reg_decode_t read_reg;
-    bit [127:0]  read_values = '0;
+    bit [255:0]  read_values = '0;
+
+    // clk edges, for the presetn synchroniser
+    real clk_period  = 1.0;
+    real write_floor = 0.0;                        // no write loads in the core before this time
 
     // APB TRANSFER IN PROGRESS
     logic [11:0] xfer_addr    = '0;
@@ -224,6 +237,8 @@ package xbar_bench_pkg;
       end
       for (int h = 0; h < HEADS; h++) begin
         last_grant[h]   = -100;
+        served[h]       = 0;
+        passed_over[h]  = 0;
         head_since[h]   = 0;
         head_id[h]      = 0;
         vc_dest[h]      = -1;
@@ -234,6 +249,7 @@ package xbar_bench_pkg;
         drain_rate[k]      = 1024;
         buffer_fill[k]     = 0;
         credit_owed[k]     = 0;
+        credit_unused[k]   = 0;
         ledger_matches[k]  = 0;
         delivered_class[k] = 0;
       end
@@ -298,7 +314,9 @@ package xbar_bench_pkg;
     function void reset_ports();
       for (int h = 0; h < HEADS; h++) begin
         vc_queue[h].delete();
-        last_grant[h] = -100;
+        last_grant[h]  = -100;
+        served[h]      = 0;
+        passed_over[h] = 0;
       end
       for (int p = 0; p < NUM_PORTS; p++)
         for (int s = 0; s < 4; s++)
@@ -309,6 +327,7 @@ package xbar_bench_pkg;
         ledger_matches[k] = 0;
         buffer_fill[k]    = 0;
         credit_owed[k]    = 0;
+        credit_unused[k]  = 0;
       end
     endfunction
 
@@ -466,7 +485,7 @@ package xbar_bench_pkg;
           REG_STATUS:
             model.read_seen[int'(model.reset_seen())] = 1;
           REG_CREDIT_COUNT:
-            model.read_seen[model.count_read(o / 4, o % 4) & 127] = 1;
+            model.read_seen[model.count_read(o / 4, o % 4) & 255] = 1;
           REG_SKID_STATUS:
             if (model.reset_seen())
               model.read_seen[0] = 1;
@@ -477,6 +496,69 @@ package xbar_bench_pkg;
           default: ;
         endcase
         read_values |= model.read_seen;
+      end
+    endfunction
+
+    // VC CHOICE AND THE BOUND ON PASSED-OVER HEADS
+    // The heads of the match, in cycle A, were sampled in cycle A-1; a grant
+    // seen in cycle A+1 ends this cycle. Call before last_grant takes the grant.
+    function bit contends(int i, int w, int dest, int cls);
+      int h;
+      h = NUM_VCS * i + w;
+      return req_valid_d2[h] && cyc - last_grant[h] > 2
+          && int'(req_dest_d2[PORT_BITS*h +: PORT_BITS]) == dest
+          && int'(req_class_d2[CLASS_BITS*h +: CLASS_BITS]) == cls;
+    endfunction
+
+    // VC that the served bits pick among the VCs of input i in mask
+    function int served_pick(int i, int mask);
+      for (int w = 0; w < NUM_VCS; w++)
+        if (mask[w] && !served[NUM_VCS*i + w])
+          return w;
+      for (int w = 0; w < NUM_VCS; w++)
+        if (mask[w])
+          return w;
+      return -1;
+    endfunction
+
+    function void check_served(int i, int v);
+      int dest;
+      int cls;
+      int mask;
+      int expected;
+      bit all_served;
+      dest = int'(req_dest_d2[PORT_BITS*(NUM_VCS*i + v) +: PORT_BITS]);
+      cls  = int'(req_class_d2[CLASS_BITS*(NUM_VCS*i + v) +: CLASS_BITS]);
+      mask = 0;
+      all_served = 1;
+      for (int w = 0; w < NUM_VCS; w++)
+        if (contends(i, w, dest, cls)) begin
+          mask[w] = 1;
+          if (!served[NUM_VCS*i + w])
+            all_served = 0;
+        end
+      if (!mask[v])
+        return;
+      expected = served_pick(i, mask);
+      check(v == expected, $sformatf("input %0d granted VC %0d for output %0d class %0d, the served bits pick VC %0d",
+                                     i, v, dest, cls, expected));
+      for (int w = 0; w < NUM_VCS; w++) begin
+        int h;
+        h = NUM_VCS * i + w;
+        if (w == v) begin
+          served[h]      = 1;
+          passed_over[h] = 0;
+        end
+        else if (mask[w]) begin
+          if (all_served)
+            served[h] = 0;
+          passed_over[h]++;
+          if (passed_over[h] > passed_over_max)
+            passed_over_max = passed_over[h];
+          check(passed_over[h] <= PASSED_OVER_LIMIT,
+                $sformatf("input %0d VC %0d passed over by match %0d of output %0d class %0d while its head is live",
+                          i, w, passed_over[h], dest, cls));
+        end
       end
     endfunction
 
@@ -495,6 +577,7 @@ package xbar_bench_pkg;
           continue;
         end
         head = NUM_VCS * i + v;
+        check_served(i, v);
         if (cyc - last_grant[head] < 3)
           fail($sformatf("input %0d VC %0d granted in cycles %0d and %0d", i, v, last_grant[head], cyc));
         last_grant[head] = cyc;
@@ -560,8 +643,9 @@ package xbar_bench_pkg;
       delivered_class[key]++;
       output_log[o].push_back(c);
       buffer_fill[key]++;
-      check(buffer_fill[key] <= capacity[c],
-            $sformatf("output %0d class %0d buffer overflows (%0d places): flit without credit", o, c, capacity[c]));
+      check(buffer_fill[key] <= capacity[c] + credit_unused[key],
+            $sformatf("output %0d class %0d buffer overflows (%0d places): flit without credit", o, c,
+                      capacity[c] + credit_unused[key]));
       if (expect_queue[key].size() == 0 || expect_queue[key][0].data != data) begin
         fail($sformatf("output %0d class %0d delivered an unexpected flit: %s", o, c, locate_flit(data)));
         return;
@@ -612,6 +696,17 @@ package xbar_bench_pkg;
         end
         previous_out_flit[o] = data;
       end
+    endfunction
+
+    // Credits for places that no flit took, within the bound on returned credits
+    function void return_unused(int o, int c, int n);
+      int key;
+      key = NUM_CLASSES * o + c;
+      check(credit_unused[key] + n <= capacity[c],
+            $sformatf("output %0d class %0d asked to return %0d credits beyond its flits, CREDIT_INIT %0d",
+                      o, c, credit_unused[key] + n, capacity[c]));
+      credit_unused[key] += n;
+      credit_owed[key]   += n;
     endfunction
 
     // NEXT CYCLE AT THE PORTS
@@ -770,6 +865,10 @@ package xbar_bench_pkg;
       drive_ports();
       req_valid_d2 = req_valid_d1;
       req_valid_d1 = s_req_valid;
+      req_dest_d2  = req_dest_d1;
+      req_dest_d1  = s_req_dest;
+      req_class_d2 = req_class_d1;
+      req_class_d1 = s_req_class;
     endfunction
 
     // APB TRANSFERS
@@ -798,7 +897,7 @@ package xbar_bench_pkg;
       xfer_t0          = time_now;
       xfer_started     = 1;
       if (write && !xfer_error && config_changes(decoded, wdata)) begin
-        config_events.push_back('{EV_WRITE, addr, wdata, time_now, NOT_YET, 1'b0});
+        config_events.push_back('{EV_WRITE, addr, wdata, (time_now > write_floor) ? time_now : write_floor, NOT_YET, 1'b0});
         xfer_event = config_events.size() - 1;
       end
       if (!write && clk_sampled(decoded.kind)) begin
@@ -848,11 +947,11 @@ package xbar_bench_pkg;
       xbar_ref_model kept [$];
       if (model_dead)
         return;
-      check(rdata[31:7] == 0 && read_values[rdata[6:0]] == 1,
+      check(rdata[31:8] == 0 && read_values[rdata[7:0]] == 1,
             $sformatf("APB read of 0x%03h: 0x%08h is no value that the core held during the read (%0d values seen)",
                       addr, rdata, $countones(read_values)));
       foreach (candidates[k])
-        if (rdata[31:7] == 0 && candidates[k].read_seen[rdata[6:0]])
+        if (rdata[31:8] == 0 && candidates[k].read_seen[rdata[7:0]])
           kept.push_back(candidates[k]);
       if (kept.size() > 0)
         candidates = kept;
@@ -878,19 +977,38 @@ package xbar_bench_pkg;
         check(prdata == 32'h0, $sformatf("apb_prdata is 0x%08h outside a read response", prdata));
     endfunction
 
-    // Writes still in flight may be lost; the core's copy is reset within presetn's minimum length
+    // Times just before the earliest and just after the latest clk edge at
+    // which the synchroniser passes a change of presetn at time_now: the
+    // third rising edge after it, or also the second where it meets an edge,
+    // since the first flop may then sample either value. now is the last edge
+    // that the bench has taken, which may be time_now itself.
+    function void sync_window(real time_now, output real earliest, output real latest);
+      int  ahead;
+      real next_edge;
+      ahead     = int'($ceil((time_now - now) / clk_period - 0.001));
+      next_edge = now + ahead * clk_period;
+      latest    = next_edge + (PRESET_SYNC_EDGES - 1) * clk_period + clk_period / 2.0;
+      if (next_edge - time_now < 0.001)
+        earliest = next_edge + (PRESET_SYNC_EDGES - 2) * clk_period - clk_period / 2.0;
+      else
+        earliest = next_edge + (PRESET_SYNC_EDGES - 1) * clk_period - clk_period / 2.0;
+    endfunction
+
+    // Writes still in flight may be lost
     function void preset_asserted(real time_now);
+      real earliest;
+      real latest;
       apb_shadow.reset();
       foreach (config_events[k])
         if (config_events[k].t1 >= NOT_YET)
           config_events[k].optional = 1;
-      config_events.push_back('{EV_PRESET, 12'h0, 32'h0, time_now, time_now + PRESET_REACH_NS, 1'b0});
+      sync_window(time_now, earliest, latest);
+      config_events.push_back('{EV_PRESET, 12'h0, 32'h0, earliest, latest, 1'b0});
     endfunction
 
     function void preset_released(real time_now);
-      foreach (config_events[k])
-        if (config_events[k].kind == EV_PRESET && config_events[k].t1 > time_now)
-          config_events[k].t1 = time_now;
+      real latest;
+      sync_window(time_now, write_floor, latest);
     endfunction
 
     // KNOBS

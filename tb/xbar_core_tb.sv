@@ -19,6 +19,11 @@ module xbar_core_tb;
   localparam int WINDOW_ROUNDS         = 21;
   localparam int WINDOW_TRAFFIC_CYCLES = 80;
 
+  // presetn sweep across the counts' last load: presetn falls lead edges before it
+  localparam int PRESET_FIRST_LEAD = -3;
+  localparam int PRESET_LAST_LEAD  = 8;
+  localparam int PRESET_RST_HOLD   = 14;         // clk cycles of rst_n, longer than the largest lead
+
   // CLOCKS
   real  clk_period = 1.0;
   logic clk        = 1'b0;
@@ -27,6 +32,8 @@ module xbar_core_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
+    bench.clk_period = clk_period;
+    bench.now        = -clk_period / 2.0;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
@@ -331,6 +338,29 @@ module xbar_core_tb;
     wait_cycles(20);
   endtask
 
+  // Traffic off, every flit delivered and every credit back, before the next test of a run
+  task automatic settle_between_tests();
+    drain();
+    wait_buffers_empty();
+  endtask
+
+  // The output buffers return one credit per cycle, so a full buffer empties well after the last flit
+  task automatic wait_buffers_empty();
+    int waited;
+    int held;
+    waited = 0;
+    do begin
+      held = 0;
+      for (int k = 0; k < OUTPUT_CLASSES; k++)
+        held += bench.buffer_fill[k] + bench.credit_owed[k];
+      if (held > 0)
+        @(negedge clk);
+      waited++;
+    end while (held > 0 && waited < DRAIN_LIMIT);
+    bench.check(held == 0, $sformatf("output buffers still hold %0d places after %0d cycles", held, DRAIN_LIMIT));
+    wait_cycles(4);
+  endtask
+
   // Counts must be back at CREDIT_INIT once everything is delivered
   task automatic check_counts_restored(input int reads);
     for (int n = 0; n < reads; n++) begin
@@ -339,10 +369,14 @@ module xbar_core_tb;
       logic [31:0] rdata;
       o = bench.urand(NUM_PORTS);
       c = bench.urand(NUM_CLASSES);
-      apb_read(ADDR_CREDIT_COUNT + 12'(4 * (NUM_CLASSES * o + c)), rdata);
-      bench.check(rdata == 32'(bench.capacity[c]), $sformatf("CREDIT_COUNT[%0d][%0d] reads %0d after draining, expected %0d",
-                                                 o, c, rdata, bench.capacity[c]));
+      check_count(o, c, bench.capacity[c] + bench.credit_unused[NUM_CLASSES * o + c], "after draining");
     end
+  endtask
+
+  task automatic check_count(input int o, input int c, input int expected, input string when);
+    logic [31:0] rdata;
+    apb_read(ADDR_CREDIT_COUNT + 12'(4 * (NUM_CLASSES * o + c)), rdata);
+    bench.check(rdata == 32'(expected), $sformatf("CREDIT_COUNT[%0d][%0d] reads %0d %s, expected %0d", o, c, rdata, when, expected));
   endtask
 
   task automatic wait_granted(input int limit);
@@ -446,7 +480,7 @@ module xbar_core_tb;
     apb_read(ADDR_SKID_STATUS + 12'(4 * 3), rdata);
     bench.check(rdata == 32'(SKID_DEPTH + 16 * SKID_DEPTH), $sformatf("SKID_STATUS[3] reads 0x%0h with the skid full", rdata));
     apb_read(ADDR_CREDIT_COUNT + 12'(4 * (NUM_CLASSES * 3 + 1)), rdata);
-    bench.check(rdata == 32'h7f, $sformatf("CREDIT_COUNT[3][1] reads 0x%0h with a parked flit", rdata));
+    bench.check(rdata == 32'hff, $sformatf("CREDIT_COUNT[3][1] reads 0x%0h with a parked flit", rdata));
 
     @(negedge clk);
     control_before = bench.delivered_class[NUM_CLASSES * 3];
@@ -646,8 +680,9 @@ module xbar_core_tb;
     bench.check(full_runs >= min_full, $sformatf("output %0d made only %0d full turns of %0d matches", o, full_runs, turn));
   endtask
 
-  // Every input, VC and output: a lone head, then four equal heads that follow the VC pointer
+  // Every input, VC and output: a lone head, then four equal heads that the served bits order
   task automatic vc_sweep();
+    int first [NUM_PORTS];
     for (int v = 0; v < NUM_VCS; v++)
       for (int shift = 0; shift < NUM_PORTS; shift++) begin
         @(negedge clk);
@@ -661,14 +696,16 @@ module xbar_core_tb;
 
         @(negedge clk);
         bench.clear_statistics();
-        for (int i = 0; i < NUM_PORTS; i++)
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          first[i] = bench.served_pick(i, 'hf);
           for (int w = 0; w < NUM_VCS; w++)
             bench.push_flit(i, w, (i + shift + 5) % NUM_PORTS, 1);
+        end
         wait_granted(40);
         for (int i = 0; i < NUM_PORTS; i++)
-          bench.check(bench.input_log[i].size() == NUM_VCS && bench.input_log[i][0] == (v + 1) % NUM_VCS,
-                      $sformatf("input %0d: first of four equal heads granted on VC %0d after a grant on VC %0d",
-                                i, bench.input_log[i].size() > 0 ? bench.input_log[i][0] : -1, v));
+          bench.check(bench.input_log[i].size() == NUM_VCS && bench.input_log[i][0] == first[i],
+                      $sformatf("input %0d: first of four equal heads granted on VC %0d after a grant on VC %0d, served bits pick VC %0d",
+                                i, bench.input_log[i].size() > 0 ? bench.input_log[i][0] : -1, v, first[i]));
       end
     drain();
   endtask
@@ -1107,7 +1144,7 @@ module xbar_core_tb;
                c, old_value, new_value, write_start, ready_edge, release_time, rdata);
 
     // the port side takes the count that the core read back
-    bench.capacity[c] = int'(rdata[6:0]);
+    bench.capacity[c] = int'(rdata[7:0]);
     for (int k = 0; k < NUM_CLASSES; k++)
       values[k] = bench.capacity[k];
     credit_round(values, WINDOW_TRAFFIC_CYCLES, 0);
@@ -1235,7 +1272,7 @@ module xbar_core_tb;
     apb_read(ADDR_SKID_STATUS + 12'(4 * 12), rdata);
     bench.check(rdata == 32'h11, $sformatf("SKID_STATUS[12] reads 0x%0h with one parked flit", rdata));
     apb_read(ADDR_CREDIT_COUNT + 12'(4 * (NUM_CLASSES * 12 + 2)), rdata);
-    bench.check(rdata == 32'h7f, $sformatf("CREDIT_COUNT[12][2] reads 0x%0h with one parked flit", rdata));
+    bench.check(rdata == 32'hff, $sformatf("CREDIT_COUNT[12][2] reads 0x%0h with one parked flit", rdata));
   endtask
 
   task automatic test_random();
@@ -1267,6 +1304,229 @@ module xbar_core_tb;
     end
   endtask
 
+  // SERVED BITS
+  // Input i alone: the lone VC (1 to 3) keeps heads for output x and class
+  // d, the other two of VCs 1 to 3 keep heads for output o and class c, and
+  // every credit returns in the cycle after its flit. The pair must take
+  // turns.
+  task automatic vc_starve_case(input int i, input int x, input int d, input int o, input int c, input int lone = 1);
+    int counts [NUM_VCS];
+    int pair [2];
+    int k;
+    bench.traffic(GEN_BACKLOG, 0, 4'he, 16'hffff, 4'hf);
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (p != i)
+        bench.gen_mode[p] = GEN_OFF;
+    k = 0;
+    for (int v = 1; v < NUM_VCS; v++) begin
+      bench.vc_dest[NUM_VCS * i + v]  = (v == lone) ? x : o;
+      bench.vc_class[NUM_VCS * i + v] = (v == lone) ? d : c;
+      if (v != lone)
+        pair[k++] = v;
+    end
+    wait_cycles(30);
+    bench.clear_statistics();
+    wait_cycles(600);
+    counts = '{0, 0, 0, 0};
+    for (int n = 0; n < bench.input_log[i].size(); n++)
+      counts[bench.input_log[i][n]]++;
+    $display("NOTE input %0d, VC %0d to output %0d class %0d, VCs %0d and %0d to output %0d class %0d: grants %0d/%0d/%0d",
+             i, lone, x, d, pair[0], pair[1], o, c, counts[lone], counts[pair[0]], counts[pair[1]]);
+    bench.check(counts[lone] >= 150, $sformatf("input %0d VC %0d granted %0d times in 600 cycles", i, lone, counts[lone]));
+    bench.check(counts[pair[1]] >= 50 && counts[pair[0]] - counts[pair[1]] <= 1 && counts[pair[1]] - counts[pair[0]] <= 1,
+                $sformatf("input %0d: VCs %0d and %0d with equal heads granted %0d and %0d times in 600 cycles",
+                          i, pair[0], pair[1], counts[pair[0]], counts[pair[1]]));
+    drain();
+  endtask
+
+  task automatic test_vc_starve();
+    power_on();
+    vc_starve_case(0, 9, 2, 4, 1);
+    vc_starve_case(0, 9, 2, 4, 1, 3);
+    for (int round = 0; round < 3; round++) begin
+      int o;
+      o = bench.urand(NUM_PORTS);
+      vc_starve_case(bench.urand(NUM_PORTS), (o + 1 + bench.urand(NUM_PORTS - 1)) % NUM_PORTS, bench.urand(NUM_CLASSES),
+                     o, bench.urand(NUM_CLASSES));
+    end
+    $display("NOTE a live head was passed over by at most %0d matches", bench.passed_over_max);
+  endtask
+
+  // CREDIT COUNT RANGE
+  // CREDIT_INIT 63 for class 1. Before any flit, output 6 returns one credit
+  // and output 11 returns 63, which takes its count to the top of the range.
+  // With every credit then withheld, each output delivers exactly its count.
+  task automatic test_credit_bound();
+    int outputs [3];
+    int extra [3];
+    power_on();
+    reset_with_credit_init(16, 63, 16, 16);
+    wait_cycles(RESET_EXIT_EDGES + 4);
+    outputs = '{6, 11, 3};
+    extra   = '{1, 63, 0};
+    foreach (outputs[k])
+      if (extra[k] > 0)
+        bench.return_unused(outputs[k], 1, extra[k]);
+    wait_cycles(80);
+    foreach (outputs[k])
+      check_count(outputs[k], 1, 63 + extra[k], $sformatf("after %0d credits returned before any flit", extra[k]));
+
+    bench.credits(0, 0);
+    bench.traffic(GEN_BACKLOG, 0, 4'h2, 16'hffff, 4'h2);
+    for (int i = 0; i < NUM_PORTS; i++)
+      bench.vc_dest[NUM_VCS * i + 1] = outputs[i % 3];
+    bench.clear_statistics();
+    wait_cycles(400);
+    bench.traffic_off();
+    wait_cycles(20);
+    foreach (outputs[k]) begin
+      bench.check(bench.delivered(outputs[k], 1) == 63 + extra[k],
+                  $sformatf("output %0d class 1 delivered %0d flits with no credit returned, count %0d", outputs[k],
+                            bench.delivered(outputs[k], 1), 63 + extra[k]));
+      apb_check(ADDR_CREDIT_COUNT + 12'(4 * (NUM_CLASSES * outputs[k] + 1)));
+    end
+    drain();
+    wait_buffers_empty();
+    foreach (outputs[k])
+      check_count(outputs[k], 1, 63 + extra[k], "after draining");
+
+    // class 1 traffic with credits returned at random rates
+    bench.traffic(GEN_RATE, 400, 4'hf, 16'hffff, 4'h2);
+    bench.credits(64, 1024);
+    wait_cycles(400);
+    drain();
+    wait_buffers_empty();
+    foreach (outputs[k])
+      check_count(outputs[k], 1, 63 + extra[k], "after random traffic");
+  endtask
+
+  // PRESETN ALONE
+  // Weights away from 0 and GRANT_EN cleared while traffic waits. presetn
+  // falls between clk edges, so the core's copy takes its reset values at the
+  // third edge after it, matches start in the cycle after that edge, and the
+  // first grant is seen in the cycle after that.
+  task automatic test_preset_grant();
+    power_on();
+    bench.traffic(GEN_RATE, 500, 4'hf, 16'hffff, 4'hf);
+    bench.credits(256, 1024);
+    for (int round = 0; round < 8; round++) begin
+      real offset;
+      bit  seen [7];
+      for (int n = 0; n < 4; n++)
+        apb_write(ADDR_WRR_WEIGHT + 12'(4 * bench.urand(NUM_PORTS)), 32'(1 + bench.urand(4095)));
+      apb_write(ADDR_CTRL, 32'h0);
+      wait_settled(100);
+      wait_cycles(30);
+
+      offset = 0.05 + 0.1 * real'(round);
+      @(posedge clk);
+      #(offset);
+      presetn = 1'b0;
+      fork
+        begin
+          repeat (PRESET_MIN_CYCLES) @(posedge pclk);
+          #(DRIVE_SKEW);
+          presetn = 1'b1;
+        end
+        begin
+          @(posedge clk);
+          for (int k = 2; k <= 6; k++) begin
+            @(negedge clk);
+            seen[k] = |gnt_valid;
+            @(posedge clk);
+          end
+        end
+      join
+      for (int k = 2; k <= PRESET_SYNC_EDGES + 1; k++)
+        bench.check(!seen[k], $sformatf("grant in the cycle that ends at clk edge %0d after presetn fell %0.2f ns after an edge",
+                                        k, offset));
+      bench.check(seen[PRESET_SYNC_EDGES + 2],
+                  $sformatf("no grant in the cycle that ends at clk edge %0d after presetn fell %0.2f ns after an edge",
+                            PRESET_SYNC_EDGES + 2, offset));
+      wait_cycles(100 + bench.urand(100));
+    end
+  endtask
+
+  // PRESETN OVER THE RELEASE OF RST_N
+  // CREDIT_INIT of one class is written, rst_n is held and released, and
+  // presetn falls lead clk edges before the counts' last load, the third
+  // edge after rst_n rises. From lead 4 on the counts start from 16, up to
+  // lead 2 from the value written, and at lead 3 from either.
+  int preset_old   = 0;
+  int preset_reset = 0;
+
+  task automatic test_preset_window();
+    power_on();
+    for (int lead = PRESET_FIRST_LEAD; lead <= PRESET_LAST_LEAD; lead++) begin
+      int          c;
+      int          value;
+      int          first_value;
+      int          values [NUM_CLASSES];
+      logic [31:0] rdata;
+      real         offset;
+      c      = (lead - PRESET_FIRST_LEAD) % NUM_CLASSES;
+      value  = 2 + bench.urand(12);
+      offset = 0.2 + 0.1 * real'(bench.urand(7));
+      apb_write(ADDR_CREDIT_INIT + 12'(4 * c), 32'(value));
+      wait_settled(100);
+
+      @(negedge clk);
+      fork
+        begin
+          bench.rst_n_next = 0;
+          wait_cycles(PRESET_RST_HOLD);
+          bench.rst_n_next = 1;
+        end
+        begin
+          repeat (PRESET_RST_HOLD + 3 - lead) @(posedge clk);
+          #(offset);
+          presetn     = 1'b0;
+          apb_psel    = 1'b0;
+          apb_penable = 1'b0;
+          repeat (PRESET_MIN_CYCLES) @(posedge pclk);
+          #(DRIVE_SKEW);
+          presetn = 1'b1;
+        end
+      join
+      wait_cycles(RESET_EXIT_EDGES + 4);
+
+      for (int n = 0; n < 3; n++) begin
+        int o;
+        o = bench.urand(NUM_PORTS);
+        apb_read(ADDR_CREDIT_COUNT + 12'(4 * (NUM_CLASSES * o + c)), rdata);
+        if (n == 0)
+          first_value = int'(rdata);
+        bench.check(int'(rdata) == first_value, $sformatf("CREDIT_COUNT[%0d][%0d] reads %0d, another output of the class %0d",
+                                                         o, c, rdata, first_value));
+        if (lead >= PRESET_SYNC_EDGES + 1)
+          bench.check(rdata == 32'(CREDIT_INIT_RESET),
+                      $sformatf("CREDIT_COUNT[%0d][%0d] reads %0d, presetn fell %0d edges before the last load (written %0d)",
+                                o, c, rdata, lead, value));
+        else if (lead <= PRESET_SYNC_EDGES - 1)
+          bench.check(rdata == 32'(value),
+                      $sformatf("CREDIT_COUNT[%0d][%0d] reads %0d, presetn fell %0d edges before the last load (written %0d)",
+                                o, c, rdata, lead, value));
+        else
+          bench.check(rdata == 32'(value) || rdata == 32'(CREDIT_INIT_RESET),
+                      $sformatf("CREDIT_COUNT[%0d][%0d] reads %0d at the edge where either value is allowed (written %0d)",
+                                o, c, rdata, value));
+      end
+      if (first_value == CREDIT_INIT_RESET)
+        preset_reset++;
+      else
+        preset_old++;
+      if (bench.trace)
+        $display("TRACE presetn %0d edges before the last load, offset %0.1f ns: class %0d count %0d (written %0d)",
+                 lead, offset, c, first_value, value);
+
+      bench.capacity[c] = first_value;
+      for (int k = 0; k < NUM_CLASSES; k++)
+        values[k] = bench.capacity[k];
+      credit_round(values, WINDOW_TRAFFIC_CYCLES, 0);
+    end
+    $display("NOTE presetn sweep: %0d releases started from the written value, %0d from the reset value", preset_old, preset_reset);
+  endtask
+
   // TEST MODE
   // The steps are shared with the separate test-mode bench and report through these two.
   function automatic void check(bit condition, string message);
@@ -1296,12 +1556,12 @@ module xbar_core_tb;
       "workload":    test_workload();
       "starve":      test_starve();
       "priority":    test_priority();
-      "vc_pair":     test_vc_pair();
+      "vc_pair":     begin test_vc_pair(); settle_between_tests(); test_vc_starve(); end
       "reset_core":  test_reset_core();
-      "reset_apb":   test_reset_apb();
-      "reset_both":  test_reset_both();
+      "reset_apb":   begin test_reset_apb(); settle_between_tests(); test_preset_grant(); end
+      "reset_both":  begin test_reset_both(); settle_between_tests(); test_preset_window(); end
       "reset_xfer":  test_reset_xfer();
-      "credit_init": test_credit_init();
+      "credit_init": begin test_credit_init(); settle_between_tests(); test_credit_bound(); end
       "apb":         test_apb();
       "random":      test_random();
       "test_mode":   test_mode_sequence();

@@ -1,5 +1,6 @@
   localparam int  TRANSFER_LIMIT = 40;               // core cycles for one flit on every port
   localparam int  CAPTURE_EDGES  = 4;                // edges of every phase after the release that capture
+  localparam int  RESET_LOW_EDGES = 6;               // test_clk edges of rst_n in a reset during shift
 
   // TEST_CLK EDGES
   // Edge j rises at TEST_CLK_FIRST + j * TEST_CLK_PERIOD. After rst_n rises before edge release_edge,
@@ -30,6 +31,8 @@
   endfunction
 
   bit  watch_slices = 0;
+  bit  watch_reset  = 0;  // no phase may rise while rst_n is low
+  int  fall_edge    = 0;  // test_clk edge that rst_n fell after
   bit  top_shifts = 0;    // a top-level chain's scan_out changed in a shift: the top's registers take scan data
   int  slice_changes [NUM_TILES];
   real slice_first [NUM_TILES];
@@ -40,6 +43,9 @@
     wire [NUM_PORTS*SLICE_BITS-1:0] slice = slice_of(out_flit, tile);
 
     always @(slice) begin
+      if (watch_reset && rst_n !== 1'b1)
+        fail($sformatf("out_flit slice of tile %0d changed at test_clk edge m+%0d while rst_n is low, rst_n fell after edge m",
+                       tile, edge_at($realtime) - fall_edge));
       if (watch_slices) begin
         int test_edge;
         slice_changes[tile]++;
@@ -259,6 +265,9 @@
 
   for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : g_scan_watch
     always @(scan_out[chain]) begin
+      if (watch_reset && rst_n !== 1'b1)
+        fail($sformatf("scan_out[%0d] changed at test_clk edge m+%0d while rst_n is low, rst_n fell after edge m",
+                       chain, edge_at($realtime) - fall_edge));
       if (watch_scan) begin
         int test_edge;
         if (chain >= NUM_TILES * TILE_SCAN_CHAINS)
@@ -280,6 +289,90 @@
       scan_in = {scan_in[SCAN_CHAINS-2:0], ~^scan_in[SCAN_CHAINS-1 -: 8]};
     end
   end
+
+  // RESET DURING SHIFT
+  // Every input holds class-0 heads for two outputs on its four VCs and
+  // shows a new head with the same output and class after each grant, every
+  // output returns each credit in the cycle after its flit, and in_flit and
+  // scan_in change at every test_clk edge. With scan_en high this keeps the
+  // tiles' slices and the chains changing on their phase edges.
+  bit flit_noise = 0;
+
+  always @(posedge test_clk) begin
+    if (flit_noise) begin
+      #(DRIVE_SKEW);
+      for (int w = 0; w < NUM_PORTS * FLIT_BITS / 32; w++)
+        in_flit[32*w +: 32] = $urandom;
+    end
+  end
+
+  task automatic shift_traffic(input int cycles);
+    logic [NUM_PORTS-1:0]            last_valid;
+    logic [NUM_PORTS*CLASS_BITS-1:0] last_class;
+    for (int i = 0; i < NUM_PORTS; i++)
+      for (int v = 0; v < NUM_VCS; v++) begin
+        req_dest[PORT_BITS*(NUM_VCS*i + v) +: PORT_BITS]    = PORT_BITS'((i + 1 + (v % 2) * 8) % NUM_PORTS);
+        req_class[CLASS_BITS*(NUM_VCS*i + v) +: CLASS_BITS] = '0;
+      end
+    req_valid  = '1;
+    last_valid = '0;
+    last_class = '0;
+    repeat (cycles) begin
+      core_edge();
+      credit_return = '0;
+      for (int o = 0; o < NUM_PORTS; o++)
+        if (last_valid[o])
+          credit_return[NUM_CLASSES*o + int'(last_class[CLASS_BITS*o +: CLASS_BITS])] = 1'b1;
+      last_valid = out_valid;
+      last_class = out_class;
+    end
+  endtask
+
+  // rst_n falls right after a rising edge of shift phase p, in shift with
+  // scan_en high. No slice and no scan_out may change while it is low, and
+  // after the release before edge n each tile's slice first changes at edge
+  // n+2+k/2, the first edge of its phase.
+  task automatic reset_in_shift(input int p);
+    int changes_before [NUM_TILES];
+    shift_traffic(16);
+    for (int k = 0; k < NUM_TILES; k++)
+      changes_before[k] = slice_changes[k];
+    @(posedge test_clk);
+    while (phase_of_edge(edge_at($realtime)) != p)
+      @(posedge test_clk);
+    fall_edge = edge_at($realtime);
+    #(DRIVE_SKEW);
+    watch_slices  = 0;
+    watch_reset   = 1;
+    rst_n         = 1'b0;
+    credit_return = '0;
+    repeat (RESET_LOW_EDGES) @(posedge test_clk);
+    #(DRIVE_SKEW);
+    rst_n        = 1'b1;
+    release_edge = edge_at($realtime) + 1;
+    clear_changes();
+    watch_reset  = 0;
+    watch_slices = 1;
+    repeat (8) @(posedge test_clk);
+    #(DRIVE_SKEW);
+    for (int k = 0; k < NUM_TILES; k++) begin
+      check(changes_before[k] > 0, $sformatf("out_flit slice of tile %0d never changed in shift before the reset on phase %0d", k, p));
+      check(slice_changes[k] > 0 && edge_at(slice_first[k]) == release_edge + 2 + k / 2,
+            $sformatf("out_flit slice of tile %0d first changed at test_clk edge %0d after rst_n fell on phase %0d, expected edge %0d",
+                      k, edge_at(slice_first[k]) - release_edge, p, 2 + k / 2));
+    end
+  endtask
+
+  task automatic reset_in_shift_sequence();
+    clear_changes();
+    scan_en    = 1'b1;
+    watch_scan = 1;
+    flit_noise = 1;
+    for (int p = 0; p < 4; p++)
+      reset_in_shift(p);
+    flit_noise = 0;
+    req_valid  = '0;
+  endtask
 
   // A reset asserted in test mode alone, with scan_en low. scan_en falls two phase-0 periods before, so every
   // retimed enable is 0 and every edge captures. The phases stand still while rst_n is low; after the release
@@ -438,4 +531,7 @@
     check_slices(expected_flits, "after a reset in test mode alone and a transfer");
     for (int k = 0; k < NUM_TILES; k++)
       check(slice_changes[k] >= 1, $sformatf("out_flit slice of tile %0d never loaded after a reset in test mode alone", k));
+
+    // rst_n falling during shift, once after an edge of each phase
+    reset_in_shift_sequence();
   endtask

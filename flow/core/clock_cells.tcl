@@ -17,7 +17,7 @@ set core [$block getCoreArea]
 set clock_row_y [expr { [$core yMin] + ($::env(PORT_BUFFER_ROWS) + 2) * $row_height }]
 
 # Root cells, west to east: each phase buffer beside its mux, then the pclk
-# mux, then the generator's counter and reset synchroniser.
+# mux, then the generator's phase flops and reset synchroniser.
 set names {}
 for { set group 0 } { $group < 4 } { incr group } {
   lappend names "u_shift_clk_gen.g_phase\\\[$group\\\].u_phase_buf.u_buf" \
@@ -34,14 +34,14 @@ foreach name $names {
 }
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if { [string match u_shift_clk_gen.count* $name] || [string match u_shift_clk_gen.u_test_rst_sync.* $name] } {
+  if { [string match u_shift_clk_gen.phase_source* $name] || [string match u_shift_clk_gen.u_test_rst_sync.* $name] } {
     if { [string match *DFF* [[$inst getMaster] getName]] } {
       lappend cells $inst
     }
   }
 }
-if { [llength $cells] < [llength $names] + 4 } {
-  utl::error FLW 962 "The shift-clock generator's counter and reset synchroniser were not found."
+if { [llength $cells] < [llength $names] + 6 } {
+  utl::error FLW 962 "The shift-clock generator's phase flops and reset synchroniser were not found."
 }
 
 # Spans already taken in the row, such as taps

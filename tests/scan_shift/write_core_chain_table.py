@@ -24,12 +24,13 @@ REGISTER_NAME = re.compile(r"(.+)\$_[A-Z0-9]+_[A-Z0-9]*_?")
 
 # NETLIST FLOPS
 # Flops and latches by cell name, scan flops first. The top's non-scan flops
-# are the reset synchronisers and their copies, the Johnson counter and the
-# scan_en retiming.
+# are the reset synchronisers and their copies, the shift-clock generator's
+# phase flops and the scan_en retiming.
 SEQUENTIAL_CELL = re.compile(r"^\s*((?:SDF|DFF|DHL|DLL)\w*)\s+\\?(\S+)\s*\(", re.MULTILINE)
-TOP_NON_SCAN = re.compile(r"(u_rst_sync|u_apb_regs\.u_preset_sync_p?clk|u_shift_clk_gen\.u_test_rst_sync)"
+TOP_NON_SCAN = re.compile(r"(u_rst_sync|u_apb_regs\.u_preset_sync_pclk|u_shift_clk_gen\.u_test_rst_sync)"
                           r"\.(first_stage|rst_n_sync)\$.*"
-                          r"|u_shift_clk_gen\.count\[[01]\]\$.*|u_rst_copy_\w+\.\w+\$.*|u_scan_en_retime[0-3]\.\w+\$.*")
+                          r"|u_apb_regs\.u_preset_sync_clk\.(first_stage|q)\$.*"
+                          r"|u_shift_clk_gen\.phase_source\[[0-3]\]\$.*|u_rst_copy_\w+\.\w+\$.*|u_scan_en_retime[0-3]\.\w+\$.*")
 
 
 def register_of(name):
