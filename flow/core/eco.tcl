@@ -28,6 +28,27 @@ foreach port [get_ports -quiet {in_flit* req_* credit_* apb_* scan_in*}] {
   set_dont_touch [get_nets -of_objects $port]
 }
 
+# NET NAMES
+# The clock structure names its buffers and their output nets alike. A SPEF
+# names a net's inner nodes NET:N, which a reader takes for pins of the
+# instance of that name, so such nets lost their parasitics at the sign-off
+# (277 nets, all of the clock structure). Each such net takes the suffix
+# _net; no wire or cell changes, so it is done on any route.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] == "NULL" } {
+    continue
+  }
+  if { [$block findNet ${name}_net] != "NULL" } {
+    utl::error FLW 951 "Net ${name}_net exists already."
+  }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "ECO: $renamed nets renamed that had the name of an instance"
+
 # MARKERS
 # Markers that detailed routing left are mended first, because the
 # extraction refuses a layout with shorts.
@@ -90,25 +111,5 @@ if { $markers > 0 } {
 }
 puts "ECO: $markers router markers after the repair"
 
-# NET NAMES
-# The clock structure names its buffers and their output nets alike. A SPEF
-# names a net's inner nodes NET:N, which a reader takes for pins of the
-# instance of that name, so such nets lost their parasitics at the sign-off
-# (277 nets, all of the clock structure). Each such net takes the suffix
-# _net; no wire or cell changes.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$block findInst $name] == "NULL" } {
-    continue
-  }
-  if { [$block findNet ${name}_net] != "NULL" } {
-    utl::error FLW 951 "Net ${name}_net exists already."
-  }
-  $net rename ${name}_net
-  incr renamed
-}
-puts "ECO: $renamed nets renamed that had the name of an instance"
 
 write_db $::env(DB_OUT)
