@@ -62,8 +62,9 @@ views: tile tile-views core-final core-views
 # SIGN-OFF
 # Every level from a clean build, each run whole and one at a time, then
 # every own check of both levels; fails if any of them fails. Outside CI.
+# CORE_SIGNOFF_ONLY=CHECKS runs only those checks of the top.
 signoff: tile tile-views core
-	scripts/signoff.sh
+	CORE_SIGNOFF_ONLY="$(CORE_SIGNOFF_ONLY)" scripts/signoff.sh
 
 # IR MAPS
 # Drawn from the tile sign-off's ir tables at the typical corner's supply.

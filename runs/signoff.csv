@@ -1,9 +1,9 @@
 name,figure,value
-xbar_tile,bench_control_wait_max,5
+xbar_tile,bench_control_wait_max,8
 xbar_tile,bench_cycles,4813
-xbar_tile,bench_full_load_flits_per_kcycle,494
-xbar_tile,bench_full_load_queue_max,12
-xbar_tile,bench_port_flits_per_kcycle,628
+xbar_tile,bench_full_load_flits_per_kcycle,493
+xbar_tile,bench_full_load_queue_max,11
+xbar_tile,bench_port_flits_per_kcycle,627
 xbar_tile,bench_power_from_ns,2663
 xbar_tile,bench_power_to_ns,4663
 xbar_tile,cell_area_um2,3975.85

@@ -15,6 +15,7 @@ step() {
   shift
   local log=$OUT/$name.log
   local start=$SECONDS
+  STEP_NAME=$name
   if "$@" > "$log" 2>&1; then
     echo "PASS  $name ($((SECONDS - start)) s)" | tee -a "$SUMMARY"
   else
@@ -24,11 +25,18 @@ step() {
   fi
 }
 
+# Only SIGNOFF PASS passes: an open or partial verdict exits 0 but is no sign-off.
+signed_off() {
+  signoff run "$@" && tail -1 "$OUT/$STEP_NAME.log" | grep -q '^SIGNOFF PASS'
+}
+
 # SIGN-OFF COMMAND
 # Each level whole, one at a time, with the figures of its IR tables drawn.
-step tile-signoff signoff run signoff/xbar_tile.toml -j 4 --out $OUT/xbar_tile
+# CORE_SIGNOFF_ONLY names checks for a partial run of the top, which then
+# cannot pass; the top's whole run outlasts a working session.
+step tile-signoff signed_off signoff/xbar_tile.toml -j 4 --out $OUT/xbar_tile
 step tile-ir-maps make tile-ir-maps
-step core-signoff signoff run signoff/xbar_core.toml -j 4 --out $OUT/xbar_core
+step core-signoff signed_off signoff/xbar_core.toml -j 4 ${CORE_SIGNOFF_ONLY:+--only $CORE_SIGNOFF_ONLY} --out $OUT/xbar_core
 step core-ir-maps make core-ir-maps
 
 # FLOORPLANS AND CHAINS
