@@ -235,8 +235,6 @@ module xbar_core_tb;
   always @(posedge pclk)
     presetn_at_edge <= presetn;
 
-  always @(negedge pclk)
-    bench.apb_monitor(presetn, presetn_at_edge, apb_psel, apb_penable, apb_pwrite, apb_pready, apb_prdata);
 
   always @(negedge presetn)
     bench.preset_asserted($realtime);
@@ -1538,6 +1536,11 @@ module xbar_core_tb;
   endfunction
 
   `include "xbar_test_mode_steps.svh"
+
+  // Where the top's chains have shifted, the APB outputs follow scan data until presetn
+  always @(negedge pclk)
+    if (!apb_scan_data)
+      bench.apb_monitor(presetn, presetn_at_edge, apb_psel, apb_penable, apb_pwrite, apb_pready, apb_prdata);
 
   // RUN SELECTION
   initial begin

@@ -34,6 +34,7 @@
   bit  watch_reset  = 0;  // no phase may rise while rst_n is low
   int  fall_edge    = 0;  // test_clk edge that rst_n fell after
   bit  top_shifts = 0;    // a top-level chain's scan_out changed in a shift: the top's registers take scan data
+  bit  apb_scan_data = 0; // the APB slave's registers hold scan data until presetn
   int  slice_changes [NUM_TILES];
   real slice_first [NUM_TILES];
   real slice_last [NUM_TILES];
@@ -265,6 +266,8 @@
 
   for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : g_scan_watch
     always @(scan_out[chain]) begin
+      if (chain >= NUM_TILES * TILE_SCAN_CHAINS && test_mode && scan_en)
+        apb_scan_data = 1;
       if (watch_reset && rst_n !== 1'b1)
         fail($sformatf("scan_out[%0d] changed at test_clk edge m+%0d while rst_n is low, rst_n fell after edge m",
                        chain, edge_at($realtime) - fall_edge));
@@ -409,6 +412,7 @@
     presetn = 1'b0;
     repeat (4) @(posedge pclk);
     #(DRIVE_SKEW);
+    apb_scan_data = 0;
     presetn = 1'b1;
     repeat (20) @(posedge clk);
     #(DRIVE_SKEW);
