@@ -204,7 +204,7 @@ requirements, the plan and the interface specification.
    * - R3-2
      - Tile chains of 371 flops and top chains of 322 differ by 13%.
      - major
-     - Ten top chains of about 360.
+     - Ten top chains of 398 to 399 flops, within 10% of the tile's.
      - Floorplan check on the stitched top.
    * - R3-3
      - The ``scan_en`` retiming flops had no reset, so the first edge of

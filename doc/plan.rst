@@ -156,8 +156,8 @@ Where the plan was changed
   choice. A first version decoded the request bits from the tracker's
   registers at the start of the allocation cycle to save 1,024 flops, but
   the placed top showed that this put the decode and a strip crossing into
-  the loop. With the banks the top holds about 3,600 scan flops in ten
-  chains of about 360, within 10% of the tile's 371.
+  the loop. With the banks the top holds 3,983 scan flops in ten chains
+  of 398 to 399, within 10% of the tile's 371 and under the limit of 400.
 * The outline and the scan chains follow the measured sizes, not the first
   estimates, as the Floorplan and Test mode sections give.
 * The VC of a match is chosen by a served bit per VC, not as the lowest
@@ -311,8 +311,8 @@ partition:
      - 370 to 371
    * - ``xbar_core``
      - 10
-     - 3,600
-     - 360
+     - 3,983
+     - 398 to 399
 
 The non-scan flops are the two-flop reset synchronisers (``presetn``'s into
 ``clk`` among them), the core reset's copies, the generator's phase flops

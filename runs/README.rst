@@ -380,6 +380,33 @@ decided something.
      - 473
      - 0 markers; DRC and LVS pass
      - 7,547.2
+   * - core-route-8, trial per output
+     - served bits chosen per output (not committed)
+     - placement, trees, detailed route stopped
+     - 
+     - 
+     - 
+     - 5,395 placed
+     - 12,893 at iteration 4
+     - 4,515.4 (synthesis)
+   * - core-route-8
+     - 508aa97, final e911477
+     - floorplan to final, sign-off but the constraint audit
+     - -179.9 (sign-off, func SS)
+     - -37.4 (func SS, sign-off)
+     - -13.3 (SS, SI pins); -11.6 (FF, request tracker)
+     - 1,182
+     - 719 markers; routing, DRC and LVS fail
+     - 7,440.2
+   * - core-route-8, trial credit and APB
+     - 508aa97 with the credit and APB changes (not committed)
+     - placement, trees, detailed route stopped
+     - 
+     - 
+     - 
+     - 2,802
+     - 7,585 at iteration 3
+     - 4,329.0 (synthesis)
 
 Records
 -------
@@ -453,6 +480,10 @@ Records
   the ECO's repeaters and stronger drivers on the slow static nets and
   its SI delay cells; the tops of 8f796ed and ff436ff and their sign-off
   figures, and the constraint audit's stand-in.
+* ``core-route-8.rst``: the top laid out again with the four mends of
+  508aa97; the served bits' synthesis and the route that keeps 719
+  markers, the trials that did not route better, and the sign-off of the
+  final layout of e911477.
 * ``release-1.rst``: release 1.0, ``make views`` and ``make signoff`` from
   a clean checkout of 5449aec; the tile's SIGNOFF PASS, the top's run
   stopped with its constraint audit unfinished, and the release runs.

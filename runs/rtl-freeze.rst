@@ -66,3 +66,16 @@ Changes after the freeze
   core-equiv-synth``), and ``make sched-equiv`` still passes. The top then
   has 34,232 cells, 3,985 flops and 4,256.4 um2 at synthesis; the tile does
   not change.
+
+* 508aa97, reason: four defects seen at the ports and in the structure,
+  each with a bench case that fails on db39298. The VC of a match is
+  chosen by a served bit per VC instead of one pointer per input, which
+  starved a VC behind another of its input; the shift-clock generator's
+  four phase flops clear to all low, so a reset in test mode no longer
+  raises phases 2 and 3; the credit counts are held plus one in seven bits
+  (-1 to 126, the range that the credit bound allows); ``presetn`` reaches
+  ``clk`` through a plain two-flop synchroniser. The function check passes
+  (627 flits per output per kcycle, coverage 100%, 29 of 30 mutants
+  caught). The top then has 33,615 cells, 4,019 flops and 4,184.1 um2 at
+  synthesis, and its chains 398 to 399 flops; the tile does not change.
+  Its route is not clean (``core-route-8.rst``).

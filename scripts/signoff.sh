@@ -41,6 +41,8 @@ step core-ir-maps make core-ir-maps
 
 # FLOORPLANS AND CHAINS
 CELL_LEFS=$(for vt in R L SL; do echo "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"; done)
+# The tile's final target keeps no floorplan or placed DEF, so they are written first.
+step tile-stage-defs make tile-floorplan tile-place
 step tile-floorplan-check python3 scripts/check_floorplan.py --level tile \
   --floorplan-def $BUILD/xbar_tile/floorplan.def --placed-def $BUILD/xbar_tile/placed.def \
   --config flow/tile/config.mk --synth-netlist $BUILD/xbar_tile/synth/xbar_tile.v \
