@@ -39,6 +39,7 @@ test:
 # Outside CI: each model runs at both skid depths and both credit sizes.
 model:
 	model/murphi/run_models.sh
+	python3 model/served_bits/bound.py --groups 3
 
 # VIEWS
 # The hand-off views, outside CI, in build/views: the tile's, the top's from
