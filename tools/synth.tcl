@@ -1,8 +1,8 @@
 # ARGUMENTS
 set options [dict create -blackbox {} -vt {RVT LVT SLVT} -threads 4 -max_slvt_pct 28 \
-  -effort medium -platform $::env(FLOW_HOME)/platforms/asap7]
+  -effort medium -platform $::env(FLOW_HOME)/platforms/asap7 -leak_price {}]
 foreach {name value} $argv {
-  if {$name ni {-top -rtl -sdc -out -blackbox -vt -threads -max_slvt_pct -effort -platform}} {
+  if {$name ni {-top -rtl -sdc -out -blackbox -vt -threads -max_slvt_pct -effort -platform -leak_price}} {
     error "synth.tcl: unknown option $name"
   }
   dict set options $name $value
@@ -68,6 +68,11 @@ foreach sdc [dict get $options -sdc] {
 }
 
 # SYNTHESIS
+# -leak_price: the share by which the leakiest twin of a cell counts as
+# larger than its others (gatesyn's figure, 0.04 by default).
+if {[dict get $options -leak_price] ne {}} {
+  set_layout_estimate -figures [list leak_price [dict get $options -leak_price]]
+}
 synthesize -effort [dict get $options -effort] -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt

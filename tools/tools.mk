@@ -4,7 +4,15 @@ SYNTH_THREADS := 4
 
 # $(call synthesize,TOP,RTL FILES,SDC FILES,OUTPUT FOLDER,BLACK BOXES[,EFFORT])
 synthesize = $(SYNTH) tools/synth.tcl -top $(1) -rtl "$(2)" -sdc "$(3)" -out $(4) \
-  -blackbox "$(5)" -threads $(SYNTH_THREADS) $(if $(6),-effort $(6))
+  -blackbox "$(5)" -threads $(SYNTH_THREADS) $(if $(6),-effort $(6)) \
+  $(if $(filter xbar_core,$(1)),-leak_price $(CORE_LEAK_PRICE))
+
+# The top's leakiest threshold (SLVT) is priced at 12% more area than its
+# twins, against gatesyn's default of 4%. With the default, the top of
+# 508aa97 with the read selection split by half came to 28.8% SLVT cells, over
+# the synthesis script's bar at the requirement's 28%; at 0.12 it came to 17.9%
+# with 0.4% more cell area than 508aa97's top.
+CORE_LEAK_PRICE := 0.12
 
 # PLACE AND ROUTE
 PNR         := laypnr
