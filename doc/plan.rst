@@ -404,7 +404,10 @@ stop and low bits, waiting counts, pointers, match registers) are therefore
 placed in one H-shaped region over the three central vertical channels and
 the stretches of the north and south channels between them, with the credit
 and flit-control halves. The APB registers and their configuration copy lie
-further west, but for the grant enable's copies, which go with the loop. Wires between the halves cross the strip in the vertical
+further west, but for the grant enable's copies, which go with the loop, and
+for the read data's selection of the counts and skid states, which the RTL
+makes for each half apart and which goes with that half, so that one value of
+each half runs west to the read data rather than all 64 counts. Wires between the halves cross the strip in the vertical
 channels, on M7 over the tiles and on M6 over the tiles between their
 straps. The regions hold their cells during global placement only, and the
 loop region is sized at 60% of its synthesized cells' area. Released

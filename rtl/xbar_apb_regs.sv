@@ -26,6 +26,8 @@ module xbar_apb_regs import xbar_pkg::*; (
   localparam logic [31:0] ID_VALUE = 32'h5842_0001;
   localparam int          DATA_BITS = 3 * WEIGHT_BITS;       // widest field
   localparam int          WORD_BITS = 10;                     // paddr[11:2]
+  localparam int          HALF_PORTS = NUM_PORTS / 2;
+  localparam int          HALF_COUNTS = HALF_PORTS * NUM_CLASSES;
 
   logic                 preset_n_pclk;
   logic                 preset_n_clk;
@@ -62,7 +64,14 @@ module xbar_apb_regs import xbar_pkg::*; (
   logic [1:0]                   class_index;
   logic [PORT_BITS-1:0]         port_index;
   logic [PORT_BITS+1:0]         count_index;                 // 4*o + c
+  logic [CREDIT_COUNT_BITS-1:0] north_count;                 // outputs 0 to 7
+  logic [CREDIT_COUNT_BITS-1:0] south_count;                 // outputs 8 to 15
+  logic [CREDIT_COUNT_BITS-1:0] stored_count;
   logic [CREDIT_FIELD_BITS-1:0] count_value;
+  logic [1:0]                   north_occupied;
+  logic [1:0]                   south_occupied;
+  logic [1:0]                   north_waiting;
+  logic [1:0]                   south_waiting;
 
   // RESETS
   xbar_reset_sync u_preset_sync_pclk (
@@ -165,8 +174,20 @@ module xbar_apb_regs import xbar_pkg::*; (
   end
 
   // READ DATA
+  // The counts and skid states of each half are selected apart and joined
+  // after, so that each half's selection can stand beside that half's
+  // counters and skid control, and one value of each half runs to the read
+  // data.
+  assign north_count = credit_count[count_index[PORT_BITS:0]*CREDIT_COUNT_BITS +: CREDIT_COUNT_BITS];
+  assign south_count = credit_count[(HALF_COUNTS + count_index[PORT_BITS:0])*CREDIT_COUNT_BITS +: CREDIT_COUNT_BITS];
+  assign stored_count = count_index[PORT_BITS+1] ? south_count : north_count;
+  assign north_occupied = skid_occupied[port_index[PORT_BITS-2:0]*2 +: 2];
+  assign south_occupied = skid_occupied[(HALF_PORTS + port_index[PORT_BITS-2:0])*2 +: 2];
+  assign north_waiting = skid_waiting[port_index[PORT_BITS-2:0]*2 +: 2];
+  assign south_waiting = skid_waiting[(HALF_PORTS + port_index[PORT_BITS-2:0])*2 +: 2];
+
   // The counts are held plus one.
-  assign count_value = core_rst_n ? CREDIT_FIELD_BITS'(credit_count[count_index*CREDIT_COUNT_BITS +: CREDIT_COUNT_BITS]) - 1'b1
+  assign count_value = core_rst_n ? CREDIT_FIELD_BITS'(stored_count) - 1'b1
                                   : CREDIT_FIELD_BITS'(cfg_credit_init[class_index*CREDIT_INIT_BITS +: CREDIT_INIT_BITS]);
 
   always_comb begin
@@ -187,8 +208,8 @@ module xbar_apb_regs import xbar_pkg::*; (
       read_value[CREDIT_FIELD_BITS-1:0] = count_value;
     end
     if (select_skid && core_rst_n) begin
-      read_value[1:0] = skid_occupied[port_index*2 +: 2];
-      read_value[5:4] = skid_waiting[port_index*2 +: 2];
+      read_value[1:0] = port_index[PORT_BITS-1] ? south_occupied : north_occupied;
+      read_value[5:4] = port_index[PORT_BITS-1] ? south_waiting : north_waiting;
     end
   end
 

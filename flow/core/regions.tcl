@@ -162,13 +162,80 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [fan_in_cone $apb_registers] logic starts
-set apb_members $apb_registers
-foreach inst $logic {
-  if { ![dict exists $taken $inst] } {
-    lappend apb_members $inst
-    dict set taken $inst apb
+
+# Logic that reaches the given registers' outputs forward, up to registers
+# and tiles.
+proc fan_out_cone { registers } {
+  set logic {}
+  set stack {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend stack [$iterm getNet]
+      }
+    }
   }
+  set seen {}
+  while { [llength $stack] } {
+    set net [lindex $stack end]
+    set stack [lreplace $stack end end]
+    if { [dict exists $seen $net] } {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [$load isBlock] || [$load isFixed] || [dict exists $logic $load] || [is_register $load] } {
+        continue
+      }
+      dict set logic $load 1
+      foreach output [$load getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend stack [$output getNet]
+        }
+      }
+    }
+  }
+  return $logic
 }
+
+# The read data's selection of the counts and skid states is made for each
+# half apart and joined after. Read logic that only one half's counters and
+# skid control reach goes with that half, so that it stands beside them and
+# one value of each half runs west to the read data, not every count.
+set reach {}
+foreach side {north south} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if { [regexp "^u_(credit|flit_ctrl)_$side\\." [plain_name $inst]] && [is_register $inst] } {
+      lappend registers $inst
+    }
+  }
+  dict set reach $side [fan_out_cone $registers]
+}
+set apb_members $apb_registers
+set read_halves {north 0 south 0}
+foreach inst $logic {
+  if { [dict exists $taken $inst] } {
+    continue
+  }
+  set from_north [dict exists [dict get $reach north] $inst]
+  set from_south [dict exists [dict get $reach south] $inst]
+  if { $from_north != $from_south } {
+    set side [expr { $from_north ? "north" : "south" }]
+    dict lappend half_members $side $inst
+    dict set taken $inst $side
+    dict incr read_halves $side
+    continue
+  }
+  lappend apb_members $inst
+  dict set taken $inst apb
+}
+puts [format "Read selection by half: %d cells with the north half, %d with the south half" \
+  [dict get $read_halves north] [dict get $read_halves south]]
 
 # ROW SPANS
 # Free rows of the north and south channels lie between the tile halo and
