@@ -123,5 +123,13 @@ set_output_delay {*}$phase0 -min 0 $apb_outputs
 # presetn asserts asynchronously and is released through reset
 # synchronisers, so its paths are bounded to one core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn]
+# presetn also reaches the data pin of its synchroniser's first stage into
+# the core, which the timer times only from a port with an input delay. It
+# takes phase 0's ideal edge, the APB ports' clock in this mode, with no
+# delay outside, so that the bound above reaches that pin. A reference pin
+# would add phase 0's latency to the path, which the bound leaves out of the
+# clocks.
+set_input_delay -clock shift_phase0 -max 0 [get_ports presetn]
+set_input_delay -clock shift_phase0 -min 0 [get_ports presetn]
 # Hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports presetn]

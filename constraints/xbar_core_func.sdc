@@ -102,5 +102,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # rst_n and presetn assert asynchronously and are released through reset
 # synchronisers, so their paths are bounded to one core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Into clk presetn reaches the data pin of its synchroniser's first stage,
+# which the timer times only from a port with an input delay. presetn takes
+# pclk's ideal edge, its own domain's, with no delay outside, so that the
+# bound above reaches that pin. A reference pin would add pclk's latency at
+# the APB registers to the path, which the bound leaves out of the clocks.
+set_input_delay -clock pclk -max 0 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 # Hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n presetn}]

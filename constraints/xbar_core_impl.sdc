@@ -61,6 +61,9 @@ set_input_delay {*}$apb -max 5000 -add_delay $apb_inputs
 set_input_delay {*}$apb -min 0 -add_delay $apb_inputs
 set_output_delay {*}$apb -max 5000 -add_delay $apb_outputs
 set_output_delay {*}$apb -min 0 -add_delay $apb_outputs
+# presetn's reference in function mode, beside phase 0's from the test modes.
+set_input_delay -clock pclk -max 0 -add_delay [get_ports presetn]
+set_input_delay -clock pclk -min 0 -add_delay [get_ports presetn]
 
 # CROSSINGS
 # The APB handshake between pclk and clk: data is held while request and
