@@ -54,13 +54,12 @@ Views
 Every timing view was written in a session with one corner loaded, from the
 functional constraints without driving cells, so the fast view carries the
 fast clock-to-output. The top's views come from the final layout of
-e911477 (the RTL of 508aa97, ``runs/core-route-8.rst``). That route keeps
-719 router markers, so DRC and LVS fail, the SPEF comes from the stand-in
-extractor, and 91 pins are over their slew limit at SS; functional setup
-misses by 179.9 ps at SS and hold by up to 13.3 ps. The top's Liberty and
-abstract therefore carry the pins, loads and arcs of a layout that is not
-clean; use them for floorplanning and connection, not as signed-off
-timing. The views of release 1.0 (5449aec) came from the route of 0d08036
+46b08fa (``runs/core-route-9.rst``). That route keeps 92 router markers,
+so DRC and LVS fail, the SPEF comes from the stand-in extractor, and 43
+pins are over their slew limit at SS; functional setup misses by 186.3 ps
+at SS and hold by up to 12.5 ps. The top's Liberty and abstract therefore
+carry the pins, loads and arcs of a layout that is not clean; use them
+for floorplanning and connection, not as signed-off timing. The views of release 1.0 (5449aec) came from the route of 0d08036
 with the ECO of 5dab6d9, and those of ff436ff routed without markers
 (``runs/core-route-7.rst``).
 

@@ -407,6 +407,42 @@ decided something.
      - 2,802
      - 7,585 at iteration 3
      - 4,329.0 (synthesis)
+   * - core-route-9, trial price 0.08
+     - 46b08fa with the top's leakage price at 0.08 (not committed)
+     - placement, trees, global route
+     - +52.7 (placed)
+     - 
+     - 
+     - 530 placed; 1,627
+     - not routed
+     - 4,387.0 (synthesis)
+   * - core-route-9
+     - 46b08fa
+     - floorplan to final, sign-off but the constraint audit
+     - -186.3 (sign-off, func SS); +71.2 (placed); -209.5 (global routes)
+     - -33.4 (func SS, sign-off)
+     - -12.5 (SS, SI pins); -11.0 (FF, SI pins)
+     - 459 placed; 566
+     - 82 markers, 92 after the ECO's mend; routing, DRC and LVS fail
+     - 7,457.2
+   * - core-route-9, trial loop density 0.55
+     - 46b08fa with LOOP_DENSITY 0.55 (not committed)
+     - placement, trees, global route
+     - +31.5 (placed)
+     - 
+     - 
+     - 737 placed; 1,538
+     - not routed
+     - 4,196.5 (synthesis)
+   * - core-route-9, trial region adjustment
+     - 46b08fa with a global-route region adjustment (not committed)
+     - global and detailed route, final
+     - -254.0 (global routes)
+     - 
+     - 
+     - 566
+     - 89 markers, 94 after the ECO's mend
+     - 
 
 Records
 -------
@@ -484,6 +520,10 @@ Records
   508aa97; the served bits' synthesis and the route that keeps 719
   markers, the trials that did not route better, and the sign-off of the
   final layout of e911477.
+* ``core-route-9.rst``: the read selection split by half (64de1ab), the
+  top's leakage price and the ``presetn`` input delay; the route that
+  keeps 92 markers under ``u_tile4``, the trials after it, and the
+  sign-off of the final layout of 46b08fa.
 * ``release-1.rst``: release 1.0, ``make views`` and ``make signoff`` from
   a clean checkout of 5449aec; the tile's SIGNOFF PASS, the top's run
   stopped with its constraint audit unfinished, and the release runs.

@@ -79,3 +79,14 @@ Changes after the freeze
   caught). The top then has 33,615 cells, 4,019 flops and 4,184.1 um2 at
   synthesis, and its chains 398 to 399 flops; the tile does not change.
   Its route is not clean (``core-route-8.rst``).
+
+* 64de1ab, reason: the route of 508aa97 (``core-route-8.rst``), whose
+  markers lay where the APB read logic gathered all 64 credit counts at
+  the APB region's east edge. The read data selects the count and skid
+  state of each half apart and joins the two after, so that each half's
+  selection stands beside that half's counters. Behaviour at the ports is
+  unchanged; the function check passes as before (17 of 17 bench items,
+  coverage 100%, 29 of 30 mutants caught). With the top's synthesis
+  pricing SLVT at 0.12 (c1b22cc), the top has 33,767 cells, 4,019 flops
+  and 4,196.5 um2 at synthesis, 17.9% of its cells SLVT; the tile does
+  not change.
