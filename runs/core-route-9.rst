@@ -120,10 +120,11 @@ at x 340 to 360 um) and its rows were as full as at 508aa97.
 
 Tried on that route, in own sessions, not taken:
 
-* Seven more router calls on the routed database (5_2_detail.odb, 82
-  markers), each after the mend: 70, 70, 70, 68, 64, 61 and 55 markers,
-  about 2.5 minutes a call (six threads). The count still fell slowly
-  after the last call; more calls are where the next run should start.
+* More router calls on the routed database (5_2_detail.odb, 82
+  markers), each after the mend, about 2.5 minutes a call (six threads):
+  70, 70, 70, 68, 64, 61 and 55 markers in calls 4 to 10, then 55 in each
+  of calls 11 to 17 (the mend between them leaving 64). More calls alone
+  do not clear the route.
 * The wires of the 121 nets named by the markers taken out and routed
   again, then mended: 91 markers; with every net within 1 um of a marker
   (2,728 nets) 4,068. That session did not keep the long nets' layer
@@ -178,16 +179,35 @@ input delay (0 unconstrained endpoints; it failed on the synchroniser's
 first stage at e911477). The sign-off's "record" check stays open until
 the top has a row in ``runs/signoff.csv``.
 
+The constraint audit tried again
+--------------------------------
+
+``signoff run --only sdc,constrained,exceptions,clocks -j 4`` on the
+final layout of 46b08fa, from 00:09 UTC: the func and shift audits,
+started at 00:20 UTC, had checked 5,861 and 4,206 of the top's 17,249
+ports in their first pass (34% and 24%, about 79 and 57 a minute) when
+the run was stopped at 01:35 UTC, and capture had not started; at those
+rates the two passes of one mode take about 7 to 10 h, past the 6 h
+time-out. Its list so far no longer holds ``presetn`` or its
+synchroniser's first stage, and holds ``rst_n`` without an input delay in
+function mode. Its list on e911477 held that too, which the record of
+that run left out. ``rst_n`` reaches only asynchronous pins in that mode,
+so ``make core-constraint-check`` does not see it; the mend (an input
+delay for ``rst_n`` in the functional constraints) changes the synthesis
+and floorplan stamps and goes with the next layout.
+
 What is open
 ------------
 
-* The route: 92 markers after the ECO's mend (55 after seven more router
-  calls in an own session, not in the flow), all in the south channel
+* The route: 92 markers after the ECO's mend (55 after more router calls
+  in an own session, where it stays; not in the flow), all in the south channel
   under the west half of ``u_tile4`` and on M7 at that tile's south edge,
   so routing, DRC and LVS fail, the extraction is the stand-in's
   (``tools/README.rst``), and the ECO's drivers and SI delay cells did not
   run (slew and the SI pins' hold). The top of ff436ff routed clean with
   473 tracks of overflow after the trees; this one has 566.
 * Functional setup (-186.3 ps), open since the first routed top.
+* ``rst_n`` has no input delay in the functional constraints (the
+  audit's list above).
 * Every trial here ran in a build of its own from the committed flow or
   from the working tree named in its row.
