@@ -109,5 +109,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # the APB registers to the path, which the bound leaves out of the clocks.
 set_input_delay -clock pclk -max 0 [get_ports presetn]
 set_input_delay -clock pclk -min 0 [get_ports presetn]
+# rst_n takes clk's ideal edge in the same way, the clock of the core that it
+# resets, so that every path from it has a launch clock for the bound above,
+# the test clock's synchroniser included.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 # Hold has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n presetn}]
