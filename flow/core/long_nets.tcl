@@ -48,3 +48,30 @@ proc long_signal_nets { min_um } {
   }
   return $long
 }
+
+# TILE SCAN NETS
+# Every tile has all its scan pins on its south edge, so the 96 tile chains'
+# nets from and to the scan ports on the west edge run east along the south
+# channel, the north channel has none. Through the south channel under
+# u_tile4, where the route was left with markers, 80 of the about 740 nets
+# that cross it were such nets. They are timed only in the test modes, with
+# a phase period of 10 ns. M6 and M7 carry them over the tiles, so that they
+# leave the channel's M4 to the loop.
+set ::tile_scan_layers M6-M7
+
+proc tile_scan_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [string match scan_* [[$iterm getMTerm] getName]] } {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}

@@ -21,6 +21,9 @@ source $::env(PNR_HOOKS)
 set long_nets [long_signal_nets $::long_net_um]
 puts "long nets over $::long_net_um um: [llength $long_nets], kept to $::long_net_layers"
 assign_net_layers $long_nets $::long_net_layers
+set scan_nets [tile_scan_nets]
+puts "tile scan nets: [llength $scan_nets], kept to $::tile_scan_layers"
+assign_net_layers $scan_nets $::tile_scan_layers
 
 # TIMING REPAIR
 estimate_parasitics -placement
