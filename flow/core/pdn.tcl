@@ -17,13 +17,20 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.613
 
 # TOP STRAPS AND MESH
-# M7 also crosses every tile and joins its M6 pins. Its straps are the
-# narrowest width of the layer's table that keeps the drop within budget:
-# at 0.544 um they took the tracks that the router lacked over u_tile4
-# (61 of 128 markers were M7 shorts there), and 0.416 um raises our drop
-# estimate by 0.011% on VDD. M8 and M9 carry no signals, so they are wide
-# and dense to spread each bump's current.
-add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 4.984 -pitch 10.8 -offset 2.7
+# M7 also crosses every tile and joins its M6 pins. M7 is the only vertical
+# layer open over the tiles, so every top net that goes up over a tile or
+# down from it crosses the tile's edge on M7, and the loop's nets cross
+# there by the hundred near the centre. The straps are therefore the
+# narrowest width of the layer's table that keeps the drop within budget
+# (at 0.544 um they took the tracks that the router lacked over u_tile4),
+# and one pair every 21.6 um: at 10.8 um the global route after the trees
+# of 480a1c8 overflowed by 418 tracks, 124 of them on M7 at the tiles'
+# edges, and the router kept 71 markers, 44 of them at u_tile4's south
+# edge (36 M7 shorts); at 21.6 um it overflowed by 165 tracks, 18 of them
+# on M7 at the tiles' edges. The estimate before routing (make core-ir) rose from 0.78% to
+# 1.06% of the supply, against 1.92%. M8 and M9 carry no signals, so they
+# are wide and dense to spread each bump's current.
+add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 4.984 -pitch 21.6 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 
