@@ -409,7 +409,10 @@ for the read data's selection of the counts and skid states, which the RTL
 makes for each half apart and which goes with that half, so that one value of
 each half runs west to the read data rather than all 64 counts. Wires between the halves cross the strip in the vertical
 channels, on M7 over the tiles and on M6 over the tiles between their
-straps. The regions hold their cells during global placement only, and the
+straps. Every tile has its scan pins on its south edge, so the nets from the
+scan ports on the west edge to the tiles and back are kept to M6 and M7 and
+run over the tiles, not east along the south channel, which the loop's wires
+fill near the centre (``runs/core-route-10.rst``). The regions hold their cells during global placement only, and the
 loop region is sized at 60% of its synthesized cells' area. Released
 afterwards, they let repair, tree and hold buffers stand by their nets;
 kept, they made the legaliser set every such buffer at their edges or in
@@ -597,8 +600,12 @@ Top grid
      - The channels only, two pairs in each long channel about 3 um from
        its edges. The tiles' grid stops it at the tiles.
    * - M7
-     - 0.544 at 10.8
-     - The whole die, joined to every M6 strap and tile pin it crosses.
+     - 0.416 at 21.6
+     - The whole die, joined to every M6 strap and tile pin it crosses. M7
+       is the only vertical layer open over the tiles, and the top's nets
+       cross the tiles' edges on it: with a pair every 10.8 um the router
+       was left with M7 shorts at ``u_tile4``'s south edge
+       (``runs/core-route-10.rst``).
    * - M8, M9
      - 1.6 at 5.2
      - The whole die, power only.
@@ -671,13 +678,15 @@ with the cut counts of the grid's via arrays:
      - A bump's 11.9 mA spreads from its 16 um pad (radius about 9 um) over
        its 5,534 um2 of the strip (radius 42 um) in the M8/M9 mesh of about
        1.13 ohm/sq: I Rs / 2 pi x (ln(42/9) - 1/2) = 2.3 mV. The M7 straps
-       carry about 0.15 mA each between M8 straps 5.2 um apart, under
-       0.3 mV with the vias.
+       carry about 0.3 mA each between M8 straps 5.2 um apart, under
+       0.6 mV with the vias.
    * - M7 to the cells
      - 0.7% (4.9 mV)
-     - Set by the hottest rail. At the average load the path adds 1 mV:
-       V6 0.2, M6 fed every 10.8 um 0.27, V5 0.22, M5 fed every 5.4 um 0.1,
-       the stack 0.08 and the rail 0.04 mV. Under a cluster of clock
+     - Set by the hottest rail. At the average load the path adds 1.9 mV:
+       V6 0.4, M6 fed every 21.6 um 1.08 (the drop along a strap fed at
+       both ends grows with the square of the spacing; 0.27 at 10.8 um),
+       V5 0.22, M5 fed every 5.4 um 0.1, the stack 0.08 and the rail
+       0.04 mV. Under a cluster of clock
        buffers in a channel's outer row one rail carries about 147 uA over
        5.4 um, twenty times the average. With the first grid its cells sat
        7.7 mV below M7: 1.8 mV in the rail, 1.5 in the stack, 2.5 in the
