@@ -54,14 +54,15 @@ Views
 Every timing view was written in a session with one corner loaded, from the
 functional constraints without driving cells, so the fast view carries the
 fast clock-to-output. The top's views come from the final layout of
-46b08fa (``runs/core-route-9.rst``). That route keeps 92 router markers,
-so DRC and LVS fail, the SPEF comes from the stand-in extractor, and 43
-pins are over their slew limit at SS; functional setup misses by 186.3 ps
-at SS and hold by up to 12.5 ps. The top's Liberty and abstract therefore
-carry the pins, loads and arcs of a layout that is not clean; use them
-for floorplanning and connection, not as signed-off timing. The views of release 1.0 (5449aec) came from the route of 0d08036
-with the ECO of 5dab6d9, and those of ff436ff routed without markers
-(``runs/core-route-7.rst``).
+7fa5859 (``runs/core-route-10.rst``), which routes without router markers
+and passes the sign-off's routing, DRC, LVS and electrical checks, with
+parasitics from the final report's extraction. Functional setup misses by
+109.4 ps at SS and hold by up to 12.0 ps at FF (request ports to the
+tracker's VC registers), so the top's Liberty carries the arcs of a
+layout whose functional timing is not met; use it for floorplanning and
+connection, not as signed-off timing. The views of release 1.0 (5449aec)
+came from the route of 0d08036 with the ECO of 5dab6d9
+(``runs/core-route-6.rst``).
 
 Placement at the chip level
 ---------------------------
@@ -134,17 +135,17 @@ Power
 Status
 ------
 
-The tile is signed off. The top is routed without router markers and
-passes the sign-off's routing, DRC, LVS, grid, placement, macro,
-electrical (slew, capacitance and fanout at every corner), gate
-simulation, power and IR checks (full load VDD 0.520%, VSS 0.519% against 1.92%;
-shift windows at most 0.778% against 2.4%), and shift and capture timing
-at every corner, but not functional timing: setup misses by 172.9 ps at
-SS and hold by up to 20.7 ps at FF at the request banks
-(``runs/core-route-7.rst``). The final netlist passes the test-mode gate
-simulation; the bench checks, on a top with chains, what holds while the
-top's registers take scan data, and resets before each capture. The top
-is not signed off.
+The tile is signed off. The top (7fa5859) is routed without router
+markers and has no failing item in the sign-off's routing, DRC, LVS,
+grid, placement, macro, electrical (slew, capacitance and fanout at every
+corner), gate simulation, power and IR checks (full load VDD 0.928%, VSS
+0.939% against 1.92%; shift windows at most 1.009% against 2.4%), and
+meets shift and capture timing at every corner, but not functional
+timing: setup misses by 109.4 ps at SS and hold by up to 12.0 ps at FF at
+the tracker's VC registers (``runs/core-route-10.rst``). The final
+netlist passes the test-mode gate simulation; the bench checks, on a top
+with chains, what holds while the top's registers take scan data, and
+resets before each capture. The top is not signed off.
 ``signoff/pending`` lists every open item with its figure, and the
 README's table names the run behind each result.
 

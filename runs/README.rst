@@ -443,6 +443,69 @@ decided something.
      - 566
      - 89 markers, 94 after the ECO's mend
      - 
+   * - core-route-10, rst_n input delay
+     - 94fd649
+     - floorplan to global route
+     - -209.5 (global routes)
+     - -50.0 (global routes)
+     - 
+     - 459 placed; 566
+     - as 46b08fa (same global route)
+     - 4,196.5 (synthesis)
+   * - core-route-10, tile scan nets on M6 and M7
+     - 480a1c8
+     - floorplan to final
+     - +53.3 (placed); -158.3 (global routes)
+     - -47.7 (global routes)
+     - 
+     - 468 placed; 418
+     - 71 markers, 78 after the ECO's mend
+     - 
+   * - core-route-10, trial M7 kept back at the tile edges
+     - 480a1c8 with a global-route adjustment of 0.35 on M7 at the long tile edges (not committed)
+     - floorplan to global route
+     - -172.9 (global routes)
+     - 
+     - 
+     - 459 placed; 4,101
+     - not routed
+     - 
+   * - core-route-10, trial loop density 0.65
+     - 94fd649 with LOOP_DENSITY 0.65 (not committed)
+     - floorplan to global route
+     - -227.2 (global routes)
+     - 
+     - 
+     - 185 placed; 3,210
+     - not routed
+     - 
+   * - core-route-10, trial hold buffers HB*xp67
+     - 480a1c8 with the kit's hold buffers freed for the hold repair (not committed)
+     - floorplan to global route
+     - -190.7 (global routes)
+     - 
+     - 
+     - 468 placed; 627
+     - not routed
+     - 
+   * - core-route-10, ff436ff built again
+     - ff436ff
+     - floorplan to global route
+     - -299.9 (global routes)
+     - 
+     - 
+     - 1,339 placed; 473
+     - not routed here
+     - 4,246.0 (synthesis)
+   * - core-route-10
+     - 7fa5859
+     - floorplan to final, sign-off but the constraint audit
+     - -109.4 (sign-off, func SS); +63.6 (placed); -144.1 (global routes)
+     - -25.3 (func SS, sign-off)
+     - -12.0 (FF, func, tracker VC registers); shift and capture met
+     - 158 placed; 165
+     - 0 markers after the first call; routing, DRC and LVS pass
+     - 7,340.2
 
 Records
 -------
@@ -524,6 +587,11 @@ Records
   top's leakage price and the ``presetn`` input delay; the route that
   keeps 92 markers under ``u_tile4``, the trials after it, and the
   sign-off of the final layout of 46b08fa.
+* ``core-route-10.rst``: ``rst_n``'s input delay, where the route's
+  markers came from (the tiles' edges on M7, the scan nets in the south
+  channel), the trials, the scan nets over the tiles and half the M7
+  straps; the top routes clean again, and the sign-off of the final layout
+  of 7fa5859.
 * ``release-1.rst``: release 1.0, ``make views`` and ``make signoff`` from
   a clean checkout of 5449aec; the tile's SIGNOFF PASS, the top's run
   stopped with its constraint audit unfinished, and the release runs.
