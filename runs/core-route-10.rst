@@ -21,7 +21,7 @@ global route came out as those of 46b08fa: 459 tracks of overflow placed,
 route's electrical report with the same digest.
 
 ``signoff run --only sdc,constrained,exceptions,clocks -j 4`` with these
-constraints on the final layout of 46b08fa (same netlist), from 03:12 UTC,
+constraints on the final layout of 46b08fa (from the same synthesised netlist), from 03:12 UTC,
 was stopped at 04:00 UTC: the func and shift audits had checked 3,504 and
 2,403 of the 17,249 ports in their first pass. Its list of ports without
 an input delay, which it writes before that pass and which on the
