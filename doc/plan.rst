@@ -700,11 +700,15 @@ with the cut counts of the grid's via arrays:
        routing and 2.342% at sign-off of the first routed top, on another
        placement.
 
-The estimate before routing (``make core-ir``, ``runs/core-ir-1.rst``) gives
-0.92% on VDD and 1.03% on VSS on the ninth placement with this grid, and
-0.92% and 0.94% on its tree stage, where the first grid gave 1.63% and
-1.58%, and 1.52% and 1.05%. Of the worst drop, 2.9 to 3.1 mV lies between
-the bumps and M7 with either grid.
+The estimate before routing (``make core-ir``, ``runs/core-ir-1.rst``) gave
+0.92% on VDD and 1.03% on VSS on the ninth placement with this grid and its
+M7 straps every 10.8 um, and 0.92% and 0.94% on its tree stage, where the
+first grid gave 1.63% and 1.58%, and 1.52% and 1.05%. Of the worst drop,
+2.9 to 3.1 mV lay between the bumps and M7 with either grid. With the M7
+straps every 21.6 um the estimate on the tree stage of 7fa5859 is 1.04% on
+VDD and 1.06% on VSS (0.78% on both on the tree stage of 480a1c8, with the
+straps every 10.8 um), and the sign-off of its final layout reads 0.928%
+and 0.939% (``runs/core-route-10.rst``).
 
 Budgets
 -------
